@@ -39,7 +39,7 @@ define openroad_stage
 BLOCK=$(BLOCK) $(1) $(2) > $(LOGS)/$(3).log 2>&1 || { tail -n 4 $(LOGS)/$(3).log; exit 1; }
 endef
 
-.PHONY: synth floorplan gpl place cts grt route final
+.PHONY: synth floorplan gpl place cts grt route eco final
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 gpl: $(BUILD)/3_1_gpl.odb
@@ -47,6 +47,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 $(BUILD)/1_synth.v: flow/synth.tcl flow/kit/unbuffer.v $(FLOW_COMMON) $(RTL)
@@ -71,7 +72,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl blocks/$(BLOCK)/clock.tcl 
 	$(call openroad_stage,$(OPENROAD),flow/cts.tcl,4_cts)
 	cat $(BUILD)/reports/4_cts.txt
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(OPENROAD_COMMON) $(SDC)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(wildcard blocks/$(BLOCK)/global_route.tcl) $(OPENROAD_COMMON) $(SDC)
 	$(call openroad_stage,$(OPENROAD_GUI),flow/global_route.tcl,5_1_grt)
 	cat $(BUILD)/reports/5_1_grt.txt
 
@@ -79,9 +80,19 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(OPENROAD_CO
 	$(call openroad_stage,$(OPENROAD),flow/detail_route.tcl,5_2_route)
 	cat $(BUILD)/reports/5_2_route.txt
 
+# ECO round on the routed database: sign-off extracts it (its own folder, as
+# a sign-off run empties its folder), then the repair reads that extraction.
+ECO_PARASITICS := $(BUILD)/eco_parasitics
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl signoff/$(BLOCK).toml $(OPENROAD_COMMON) $(SDC)
+	signoff run signoff/$(BLOCK).toml --only parasitics --out $(ECO_PARASITICS) -D stage=5_2_route \
+	  > $(LOGS)/5_3_eco_parasitics.log 2>&1 || { tail -n 4 $(LOGS)/5_3_eco_parasitics.log; exit 1; }
+	$(call openroad_stage,ECO_PARASITICS=$(ECO_PARASITICS)/parasitics $(OPENROAD),flow/eco.tcl,5_3_eco)
+	cat $(BUILD)/reports/5_3_eco.txt
+
 # The final database and its DEF, then the GDS from the kit's cell and SRAM
 # layouts
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/final.tcl $(OPENROAD_COMMON) $(SDC)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl $(OPENROAD_COMMON) $(SDC)
 	$(call openroad_stage,$(OPENROAD_GUI),flow/final.tcl,6_final)
 	cat $(BUILD)/reports/6_final.txt
 

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, then timing on extracted wires
 
 source flow/common.tcl
-load_stage $build_dir/5_2_route.odb
+load_stage $build_dir/5_3_eco.odb
 
 # Written before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb

@@ -16,6 +16,12 @@ load_stage $build_dir/$route_source.odb
 # overflowing gcells of the partition were vertical, in a band across the
 # column below the 256x32 table.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The block's own preparation, such as diodes at hardened blocks' edges
+if {[file exists blocks/$block/global_route.tcl]} {
+  source blocks/$block/global_route.tcl
+}
+
 set_global_routing_layer_adjustment Metal1 0.65
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5

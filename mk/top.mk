@@ -32,7 +32,7 @@ $(PARTITION_VIEWS)/$(PARTITION)_fast.lib: $(ABSTRACT_INPUTS)
 # floorplan on reads the partition's views, and the tree its mean insertion
 # delay, which the view's session writes beside it.
 TOP_BUILD := build/$(TOP)
-TOP_STAGES := 2_floorplan 3_1_gpl 3_place 4_cts 5_1_grt 5_2_route 6_final
+TOP_STAGES := 2_floorplan 3_1_gpl 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
 $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).odb): $(PARTITION_LEF) $(PARTITION_LIBS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place

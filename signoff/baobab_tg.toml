@@ -2,9 +2,14 @@ include = "signoff/baobab_tg.limits.toml"
 design = "designs/baobab_tg.json"
 patience = 6
 
+[vars]
+# The routed database that sign-off reads; the flow's ECO round has sign-off
+# extract 5_2_route before it repairs.
+stage = "6_final"
+
 [files]
 synth = "build/baobab_tg/1_synth.v"
-odb = "build/baobab_tg/6_final.odb"
+odb = "build/baobab_tg/$stage.odb"
 gds = "build/baobab_tg/6_final.gds"
 
 [timing]

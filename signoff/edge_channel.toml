@@ -2,9 +2,14 @@ include = "signoff/edge_channel.limits.toml"
 design = "designs/edge_channel.json"
 patience = 4
 
+[vars]
+# The routed database that sign-off reads; the flow's ECO round has sign-off
+# extract 5_2_route before it repairs.
+stage = "6_final"
+
 [files]
 synth = "build/edge_channel/1_synth.v"
-odb = "build/edge_channel/6_final.odb"
+odb = "build/edge_channel/$stage.odb"
 gds = "build/edge_channel/6_final.gds"
 
 [timing]

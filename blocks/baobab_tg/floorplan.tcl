@@ -154,19 +154,28 @@ puts [format "floorplan: FIFO macros in %s, gaps of %.2f um, band from %.2f to %
 
 # Rows
 # The halo keeps the rows clear of macro and partition edges. Rows are kept
-# in the band and the FIFO gaps only: the channels, the side strips and the
-# strip under the partitions carry no logic of the top.
+# in the band, the FIFO gaps and the strip under the partitions, where the
+# edge outputs' port buffers stand; the channels and the side strips carry no
+# logic of the top.
 set block_halo 6.0
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 set band_floor [expr {round(($partition_top + $block_halo) * $dbu)}]
+set strip_ceiling [expr {round(($partition_offset - $block_halo) * $dbu)}]
 set removed 0
+set strip_rows 0
 foreach row [$db_block getRows] {
-  if {[[$row getBBox] yMin] < $band_floor} {
+  set box [$row getBBox]
+  if {[$box yMax] <= $strip_ceiling} {
+    incr strip_rows
+  } elseif {[$box yMin] < $band_floor} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
-puts "floorplan: $removed rows beside and under the partitions removed"
+puts "floorplan: $removed rows beside the partitions removed, $strip_rows row pieces kept under them"
+if {$strip_rows == 0} {
+  error "floorplan: no rows under the partitions for the edge outputs' port buffers"
+}
 
 # Pins
 proc port_bits {pattern} {
@@ -257,8 +266,7 @@ puts "floorplan: east pins at $pitch um"
 
 # Edge outputs on the south edge, each straight under the partition pin
 # that drives it. The partition's output register drives the port through a
-# 10 um stub. No rows lie under the partitions, so a port buffer would land
-# in the band, 1,160 um away, and the nets are kept as they are.
+# port buffer in the rows of the strip below the partition.
 set south_count 0
 foreach inst $partitions {
   set south [[$inst getBBox] yMin]
@@ -272,7 +280,6 @@ foreach inst $partitions {
       continue
     }
     foreach bterm [$net getBTerms] {
-      $net setDoNotTouch 1
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       place_pin -pin_name [$bterm getName] -layer $vertical_pin_layer -location [list $x 0.5] -pin_size $vertical_pin_size
       incr south_count

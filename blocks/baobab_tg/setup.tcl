@@ -33,7 +33,9 @@ set scan_synchronisers {
 # the partitions and the FIFO row can't hold the top's logic.
 set die_width 3030.0
 set die_height 1500.0
-set partition_offset 10.0
+# The strip under the partitions holds four rows of port buffers for the
+# edge outputs, above the core margin and below the partitions' halo.
+set partition_offset 30.0
 set partition_channel 30.0
 
 # Setup margins by stage, as for the partition

@@ -32,6 +32,11 @@ set route_setup_margin 0.05
 set hold_margin 0.05
 
 # Placement
-# Spread cells a little beyond the average so that the column keeps room for
-# repair and the tree.
-set place_density 0.62
+# At a target density of 0.62, just above the utilisation, the placer spread
+# the logic evenly over the core, and the phase sums' carry path ran 2,170 um
+# between the fine and the position registers (third routed run, setup
+# -0.61 ns at sign-off). At 0.85 the logic packs into a column between the
+# tables and the edge pins: the same path ran 1,561 um, global routing kept
+# no overflow with Metal2 at 62%, and the routed partition came within
+# 0.14 ns of setup before the ECO round (runs/edge_channel_route.rst).
+set place_density 0.85

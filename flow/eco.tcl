@@ -1,0 +1,183 @@
+# ECO round on the routed database, on sign-off's own extraction
+#
+# Reads the routed database and the parasitics that sign-off extracted from
+# it at the slow and fast corners, repairs slews, setup and hold there, and
+# routes only what changed. Cells that the repair did not touch stay where
+# they are; new and resized cells are legalised around them, and only the
+# nets whose pins were added, resized or moved lose their wires.
+
+source flow/common.tcl
+load_stage $build_dir/5_2_route.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set db_block [ord::get_db_block]
+set parasitics_dir $::env(ECO_PARASITICS)
+foreach corner $flow_corners {
+  set spef $parasitics_dir/$corner_cells($corner).spef
+  if {![file exists $spef]} {
+    error "eco: no sign-off extraction at $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+# Margins of this round
+# Sign-off's slack and the repair's read the same extraction here, so the
+# setup margin only has to cover the new wires' estimate.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_slew_margin 10
+if {[info exists block_eco_setup_margin]} {
+  set eco_setup_margin $block_eco_setup_margin
+}
+
+proc eco_figures {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set line [format "eco %s: setup %s ns (tns %s), hold %s ns, %d slew and %d capacitance violations" $label \
+    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
+    [sta::format_time [sta::worst_slack_cmd min] 3] $slew $cap]
+  puts $line
+  return $line
+}
+set report_lines [list [eco_figures before]]
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -corner slow -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $build_dir/reports/5_3_eco_before_setup.txt
+
+# What every cell was before the round
+# (fill left out: it is taken out and put back in any case)
+array set before {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+# Antenna diodes count as fanout in the timer but not at sign-off. A net
+# whose loads are within the limit without its diodes is held out of the
+# repair, which would otherwise split it with small fanout buffers whose new
+# wires it cannot see yet (one such split cost the reset bypass 0.8 ns).
+set fanout_limit 8
+set held_nets {}
+foreach net [$db_block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+        incr diodes
+      }
+    }
+  }
+  if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+    lappend held_nets [$net getName]
+  }
+}
+foreach name $held_nets {
+  set_dont_touch [get_nets $name]
+}
+puts "eco: [llength $held_nets] nets over the fanout limit only by their antenna diodes held out of the repair"
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
+lappend report_lines [eco_figures "after repair, before legalisation"]
+foreach name $held_nets {
+  unset_dont_touch [get_nets $name]
+}
+
+# Only new and resized cells move
+set locked {}
+set changed {}
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell go, so that the router
+# connects them again.
+set touched [dict create]
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach name [array names before] {
+  if {[$db_block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set line [format "eco: %d cells new or resized, %d removed, %d nets to route again" \
+  [llength $changed] $removed [dict size $touched]]
+puts $line
+lappend report_lines $line
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+
+# Fill, then detailed routing of what changed, and antennas as in routing
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 1 -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+write_db $build_dir/5_3_eco.odb
+
+set report $build_dir/reports/5_3_eco.txt
+set fd [open $report w]
+foreach line $report_lines {
+  puts $fd $line
+}
+puts $fd "router_violations [detailed_route_num_drvs]"
+puts $fd "antenna_violations [check_antennas]"
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts $fd "check_power_grid $net: failed ($message)"
+  } else {
+    puts $fd "check_power_grid $net: connected"
+  }
+}
+close $fd
+set fd [open $report]
+puts [read $fd]
+close $fd
