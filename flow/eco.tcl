@@ -87,6 +87,11 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+# Hold buffers and delay cells can break a slew limit, the SRAM pins' 0.595 ns
+# at the slow corner first (three table pins in one trial of this round), so
+# slews are repaired again and hold checked once more.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 lappend report_lines [eco_figures "after repair, before legalisation"]
 foreach name $held_nets {
   unset_dont_touch [get_nets $name]
