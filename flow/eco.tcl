@@ -52,34 +52,36 @@ foreach inst [$db_block getInsts] {
   }
 }
 
-# Antenna diodes count as fanout in the timer but not at sign-off. A net
-# whose loads are within the limit without its diodes is held out of the
-# repair, which would otherwise split it with small fanout buffers whose new
-# wires it cannot see yet (one such split cost the reset bypass 0.8 ns).
+# Antenna diodes count as fanout in the timer but not at sign-off. On a net
+# whose loads are within the limit without its diodes, the diodes are taken
+# off during the repair and put back after it: left on, the repair split such
+# nets with small fanout buffers whose new wires it could not see yet (one
+# split cost the reset bypass 0.8 ns), and held out of the repair, their
+# slews stayed over the limit.
 set fanout_limit 8
-set held_nets {}
+set lifted_diodes {}
 foreach net [$db_block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set loads 0
-  set diodes 0
+  set diodes {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
       if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
-        incr diodes
+        lappend diodes $iterm
       }
     }
   }
-  if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
-    lappend held_nets [$net getName]
+  if {$loads > $fanout_limit && $loads - [llength $diodes] <= $fanout_limit} {
+    foreach iterm $diodes {
+      lappend lifted_diodes [list $iterm [$net getName]]
+      $iterm disconnect
+    }
   }
 }
-foreach name $held_nets {
-  set_dont_touch [get_nets $name]
-}
-puts "eco: [llength $held_nets] nets over the fanout limit only by their antenna diodes held out of the repair"
+puts "eco: [llength $lifted_diodes] antenna diodes taken off nets over the fanout limit only by their diodes"
 
 # Repair
 remove_fillers
@@ -92,10 +94,11 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # slews are repaired again and hold checked once more.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-lappend report_lines [eco_figures "after repair, before legalisation"]
-foreach name $held_nets {
-  unset_dont_touch [get_nets $name]
+foreach lifted $lifted_diodes {
+  lassign $lifted iterm name
+  $iterm connect [$db_block findNet $name]
 }
+lappend report_lines [eco_figures "after repair, before legalisation"]
 
 # Only new and resized cells move
 set locked {}
