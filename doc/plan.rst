@@ -169,10 +169,14 @@ north edge between the two strips, and the 160 ``edge_*`` pins on the south
 edge in slot order, slot 0 at the west. P0 to P3 are placed in the north half
 of the column between the strips, with the P2 registers along the pin edges,
 the prefix sum in the south half of the column, and P6 to P9 below the
-strips. That keeps the local density near 50% in both regions.
+strips. The placer packs the logic at a target density of 0.85, not
+spread evenly over the core: spread evenly, a slot's fine registers drifted
+toward the edge pins and the P6 carry path crossed the partition twice.
 
 The top is about 3,030 um by 1,500 um. The four partitions stand in a row on
-the south edge, 10 um above it, with channels of at most 30 um between them.
+the south edge, 30 um above it, with channels of at most 30 um between them.
+The strip under them holds four rows of cells, where each ``chN_edge_*``
+output has its port buffer.
 The three FIFO macros stand along the north edge in R0, pins facing south,
 with two gaps between them that carry the ``vec_*`` pins. The top's logic
 fills the band between the FIFO macros and the partitions, with the APB slave

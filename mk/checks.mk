@@ -1,5 +1,5 @@
 # The project's own checks beside sign-off
-# make xcheck | scan-shift BLOCK=edge_channel | flat-timing
+# make xcheck | scan-shift BLOCK=edge_channel|baobab_tg | flat-timing
 
 CHECKS := build/checks
 
@@ -10,6 +10,7 @@ xcheck:
 	scripts/xcheck/xcheck.sh $(if $(XCHECK_CASE),--case $(XCHECK_CASE))
 
 # Scan shift through every chain of the block's latest placed or routed database
+# At the top, the partitions' chains run through build/edge_channel/6_final.v.
 # SCAN_CASE names a script that spoils the database or the chain report.
 .PHONY: scan-shift
 scan-shift:

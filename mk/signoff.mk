@@ -11,7 +11,8 @@ SIGNOFF_STEPS := \
   "sign-off edge_channel|signoff run signoff/edge_channel.toml" \
   "sign-off baobab_tg|signoff run signoff/baobab_tg.toml" \
   "four-state check|$(MAKE) xcheck" \
-  "scan shift|$(MAKE) scan-shift BLOCK=edge_channel" \
+  "scan shift, partition|$(MAKE) scan-shift BLOCK=edge_channel" \
+  "scan shift, top|$(MAKE) scan-shift BLOCK=baobab_tg" \
   "flat timing|$(MAKE) flat-timing" \
   "RC correlation|$(MAKE) rc-correlation BLOCK=edge_channel" \
   "stage margins|$(MAKE) stage-margins BLOCK=edge_channel" \

@@ -113,3 +113,93 @@ of the chain report:
    scan_shift: PASS (4 chains, 2628 flops, 723 cycles at 40 ns, 1035429 flop checks)
 
 The top's own chains (16 to 19) are not shifted by this script yet.
+
+Top level
+---------
+
+The top has 20 chains. Chains 0 to 15 run inside the four partitions, and
+the top only buffers them between its own ``scan_in`` and ``scan_out`` bits
+and the partition pins. Chains 16 to 18 hold the top's flops on ``clk`` and
+chain 19 those on ``pclk``. ``make scan-shift BLOCK=baobab_tg`` now shifts all
+20 through the routed top with the partitions' own routed netlist inside it.
+
+Any block instance with scan pins is taken as a partition. Its netlist is
+``build/edge_channel/6_final.v`` and its chains come from the chain report in
+the same build folder, which must not be newer than the netlist. The script
+follows the scan nets through repeaters to find which top bit feeds which
+partition chain, and it fails unless ``scan_in[c]`` and ``scan_out[c]`` meet
+the same partition chain. The partition's clock pin is traced the same way
+to a clock port. The partition netlist is also held to its report, so every
+flop of it is a scan flop listed exactly once. Every flop in the partitions
+gets its own probe, so chains 0 to 15 have both checks, not just the length.
+
+Each clock of the shift constraints now has its own clock in the bench, at
+its own period (40 ns for both). ``pclk`` lags ``clk`` by a quarter period,
+because a chain with a flop on the wrong clock still shifts cleanly when both
+clocks have the same edges. To see this, we moved ``u_apb.apb_prdata[9]_reg``
+(chain 19, position 40) onto ``clk`` in a copy of the written netlist. With
+the lag the run failed at position 41 of chain 19. With both clocks in phase
+the same netlist passed.
+
+========= ======================= ====================== ==================== =============== =======
+Chains    Netlist                 Lengths in the report  Lengths at scan_out  Flop mismatches Verdict
+========= ======================= ====================== ==================== =============== =======
+0 to 15   edge_channel 6_final.v  656, 657, 656, 659     656, 657, 656, 659   0               PASS
+          (four times)
+16 to 18  baobab_tg 6_final, clk  792, 788, 788          792, 788, 788        0               PASS
+19        baobab_tg 6_final, pclk 86                     86                   0               PASS
+========= ======================= ====================== ==================== =============== =======
+
+.. code-block:: text
+
+   scan_shift: build/baobab_tg/6_final.odb with build/baobab_tg/reports/scan_chains.txt
+   scan_shift: partition edge_channel from build/edge_channel/6_final.v with build/edge_channel/reports/scan_chains.txt
+   scan_shift: chain 5, 657 flops, clock clk, u_channel1 chain 1
+   scan_shift: clock pclk on port pclk, period 40 ns, 10 ns late
+   scan_shift: chain 16 length 792 in the report, 792 at scan_out, 0 flop mismatches
+   scan_shift: chain 19 length 86 in the report, 86 at scan_out, 0 flop mismatches
+   scan_shift: PASS (20 chains, 12966 flops, 856 cycles, 6700935 flop checks)
+
+The full chip (the top and four partitions, 12,966 flops) takes about 2 min
+in Icarus, almost all of it simulation. The partition check is unchanged
+and still passes on its routed database with the same 1,035,429 flop checks
+as before. The PASS line no longer gives the period, because each clock
+prints its own.
+
+Two bad inputs show that the top's check fails. ``scan_shift_top_swap.tcl``
+trades the names of the flops at positions 100 and 101 of chain 17 in the top
+database:
+
+.. code-block:: text
+
+   scan_shift: cycle 102 chain 17 position 100 holds 0, expected 1
+   scan_shift: chain 17 length 788 in the report, 788 at scan_out, 723 flop mismatches
+   scan_shift: FAIL (1 of 20 chains)
+
+``scan_shift_top_partition_moved_flop.tcl`` moves the last flop of partition
+chain 1 to the end of partition chain 2 in the partition's report, so eight
+top chains have the wrong length:
+
+.. code-block:: text
+
+   scan_shift: chain 5 length 656 in the report, 657 at scan_out, 0 flop mismatches
+   scan_shift: chain 6 length 657 in the report, 656 at scan_out, 90 flop mismatches
+   scan_shift: FAIL (8 of 20 chains)
+
+The commands were:
+
+.. code-block:: text
+
+   make scan-shift BLOCK=baobab_tg
+   make scan-shift BLOCK=baobab_tg SCAN_CASE=tests/cases/scan_shift_top_swap.tcl
+   make scan-shift BLOCK=baobab_tg SCAN_CASE=tests/cases/scan_shift_top_partition_moved_flop.tcl
+
+The top database and ``build/edge_channel/6_final.v`` come from different
+runs of the partition. The simulation only needs the partition's ports to
+match by name, and the shift itself shows that the chains of that netlist
+agree with its report. It does not show that the partition abstract placed
+in the top is the netlist simulated. The clock domain of a partition's flops
+is checked by the partition's own run only, since the partition has a single
+clock. ``SCAN_DB`` and ``SCAN_REPORT`` replace the top's database and report.
+The partition's netlist and report are always taken from
+``build/edge_channel``.

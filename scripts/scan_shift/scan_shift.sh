@@ -46,7 +46,9 @@ rm -rf "$work"
 mkdir -p "$work"
 echo "scan_shift: $db with $report"
 
-# Netlist and bench includes
+# Netlists and bench includes
+# A partition inside the block is simulated from build/PARTITION/6_final.v
+# and checked against the chain report in the same build folder.
 BLOCK=$block SCAN_DB=$db SCAN_REPORT=$report SCAN_OUT=$work SCAN_CASE=$case_script \
   openroad -exit -no_splash -threads 4 scripts/scan_shift/prepare.tcl > "$work/prepare.log" 2>&1
 status=$?
@@ -62,14 +64,15 @@ cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' "$cells/sg13g2_stdcell.v" > "$work/sg13g2_stdcell.v"
 grep -q 'buf #0.1 (Q,' "$work/sg13g2_stdcell.v" || fail "flop outputs not found in the cell models"
+mapfile -t partitions < "$work/partitions.txt"
 sram_models=()
-for macro in $(grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' "$work/$block.v" | sort -u); do
+for macro in $(cat "$work/$block.v" "${partitions[@]}" | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' | sort -u); do
   sram_models+=("$srams/$macro.v")
 done
 
 iverilog -g2012 -DFUNCTIONAL -I "$work" -s scan_shift_tb -o "$work/scan_shift.vvp" \
-  scripts/scan_shift/scan_shift_tb.sv "$work/$block.v" "$work/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
-  "${sram_models[@]}" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/compile.log" 2>&1
+  scripts/scan_shift/scan_shift_tb.sv "$work/$block.v" "${partitions[@]}" "$work/sg13g2_stdcell.v" \
+  "$cells/sg13g2_udp.v" "${sram_models[@]}" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/compile.log" 2>&1
 if [[ $? -ne 0 ]]; then
   grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" | head -n 6
   fail "the bench does not compile"

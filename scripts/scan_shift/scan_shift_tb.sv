@@ -5,25 +5,33 @@ module scan_shift_tb;
 
   `include "chains.svh"
 
-  localparam real PERIOD = 40.0;
   localparam int EXTRA = 64;
   localparam int CYCLES = LONGEST + EXTRA;
 
-  logic              shift_clock = 1'b1;
+  logic [CLOCKS-1:0] shift_clocks = '1;
   logic [CHAINS-1:0] scan_in_bits;
 
   `include "bench.svh"
 
-  always #(PERIOD / 2.0) shift_clock = ~shift_clock;
+  for (genvar clock = 0; clock < CLOCKS; clock++) begin : clocks
+    initial begin
+      #(clock_delay(clock));
+      forever #(clock_period(clock) / 2.0) shift_clocks[clock] = ~shift_clocks[clock];
+    end
+  end
 
   // A pseudo-random sequence for each chain, from its own seed, so that a
   // chain one flop short or long, or joined to another, can't match.
   logic [CYCLES-1:0] pattern [CHAINS];
   logic [CYCLES-1:0] observed [CHAINS];
 
+  int flop_errors [CHAINS];
+  int flop_checks = 0;
+
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic [31:0] lfsr;
+      flop_errors[chain] = 0;
       lfsr = 32'h1234_5678 ^ (32'h9e37_79b9 * (chain + 1));
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         pattern[chain][cycle] = lfsr[0];
@@ -32,35 +40,40 @@ module scan_shift_tb;
     end
   end
 
-  // Shift
+  // Shift, each chain on its own clock
   // In the cycle before rising edge m the bench drives bit m and samples
   // what edge m-1 left: scan_out then carries bit m - length, and the flop at
   // position i holds bit m - 1 - i.
-  int flop_errors [CHAINS];
-  int flop_checks = 0;
+  int clocks_done = 0;
 
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      flop_errors[chain] = 0;
-    end
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge shift_clock);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain][cycle] = scan_out[chain];
-        for (int position = 0; position < chain_length(chain) && position < cycle; position++) begin
-          flop_checks++;
-          if (flop_q[chain_first(chain) + position] !== pattern[chain][cycle - 1 - position]) begin
-            flop_errors[chain]++;
-            if (flop_errors[chain] <= 3) begin
-              $display("scan_shift: cycle %0d chain %0d position %0d holds %b, expected %b", cycle, chain,
-                       position, flop_q[chain_first(chain) + position], pattern[chain][cycle - 1 - position]);
+  for (genvar clock = 0; clock < CLOCKS; clock++) begin : shift
+    initial begin
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        @(negedge shift_clocks[clock]);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (chain_clock(chain) == clock) begin
+            observed[chain][cycle] = scan_out[chain];
+            for (int position = 0; position < chain_length(chain) && position < cycle; position++) begin
+              flop_checks++;
+              if (flop_q[chain_first(chain) + position] !== pattern[chain][cycle - 1 - position]) begin
+                flop_errors[chain]++;
+                if (flop_errors[chain] <= 3) begin
+                  $display("scan_shift: cycle %0d chain %0d position %0d holds %b, expected %b", cycle, chain,
+                           position, flop_q[chain_first(chain) + position], pattern[chain][cycle - 1 - position]);
+                end
+              end
             end
+            scan_in_bits[chain] = pattern[chain][cycle];
           end
         end
-        scan_in_bits[chain] = pattern[chain][cycle];
       end
+      @(negedge shift_clocks[clock]);
+      clocks_done++;
     end
-    @(negedge shift_clock);
+  end
+
+  initial begin
+    wait (clocks_done == CLOCKS);
     check_chains();
   end
 
@@ -97,8 +110,8 @@ module scan_shift_tb;
       $display("scan_shift: FAIL (%0d of %0d chains)", failures, CHAINS);
       $fatal(1);
     end
-    $display("scan_shift: PASS (%0d chains, %0d flops, %0d cycles at %0.0f ns, %0d flop checks)", CHAINS, FLOPS,
-             CYCLES, PERIOD, flop_checks);
+    $display("scan_shift: PASS (%0d chains, %0d flops, %0d cycles, %0d flop checks)", CHAINS, FLOPS, CYCLES,
+             flop_checks);
     $finish;
   endtask
 
