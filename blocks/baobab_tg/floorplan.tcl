@@ -329,8 +329,22 @@ set strap_top2_width 6.00
 set strap_pitch 50.40
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_top1_width -pitch $strap_pitch \
-  -offset 12.60 -spacing [expr {$strap_pitch / 2 - $strap_top1_width}]
+# The TopMetal1 straps stand in pairs, one pair centred in every channel
+# between partitions, so that each TopMetal2 strap joins the band's grid on
+# the top's own metal. The partitions' pins do not count as a connection, and
+# the straps of an even pattern land in a channel only by chance (a partition
+# 2.4 um wider left the whole VSS grid apart from the strip's).
+set partition_pitch [expr {$partition_width + $channel}]
+set strap_top1_pitch [expr {round($partition_pitch / round($partition_pitch / $strap_pitch) / 0.005) * 0.005}]
+set strap_top1_spacing 4.00
+set channel_centre [expr {$row_west + $partition_width + $channel / 2}]
+set strap_top1_offset [expr {fmod($channel_centre - $strap_top1_width - $strap_top1_spacing / 2 - $core_llx, \
+  $strap_top1_pitch)}]
+set strap_top1_offset [expr {round($strap_top1_offset / 0.005) * 0.005}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_top1_width -pitch $strap_top1_pitch \
+  -offset $strap_top1_offset -spacing $strap_top1_spacing
+puts [format "floorplan: TopMetal1 strap pairs every %.3f um from %.3f um, one in each channel" \
+  $strap_top1_pitch $strap_top1_offset]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_top2_width -pitch $strap_pitch \
   -offset 12.60 -spacing [expr {$strap_pitch / 2 - $strap_top2_width}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
