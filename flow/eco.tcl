@@ -83,42 +83,64 @@ foreach net [$db_block getNets] {
 }
 puts "eco: [llength $lifted_diodes] antenna diodes taken off nets over the fanout limit only by their diodes"
 
-# Repair
+# Only new and resized cells move: every cell that the snapshot holds with
+# the same master is locked while the others are legalised around it.
+proc snapshot_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc legalise_changes {masters} {
+  set locked {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
+# Repair on sign-off's extraction
 remove_fillers
 global_route -start_incremental
+set masters [snapshot_masters]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
-# Hold buffers and delay cells can break a slew limit, the SRAM pins' 0.595 ns
-# at the slow corner first (three table pins in one trial of this round), so
-# slews are repaired again and hold checked once more.
+lappend report_lines [eco_figures "after repair on the extraction"]
+set changed [legalise_changes $masters]
+
+# Repair on the placement estimate
+# The extraction has no wires for the nets that the repair made, so a hold
+# buffer that drives a long net to a table pin goes unseen there (0.91 ns
+# against the SRAM's 0.595 ns in one run). Every net is estimated from the
+# legalised placement now, and slews, setup and hold are repaired once more.
+estimate_parasitics -placement
+lappend report_lines [eco_figures "legalised, placement estimate"]
+set masters [snapshot_masters]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+incr changed [legalise_changes $masters]
 foreach lifted $lifted_diodes {
   lassign $lifted iterm name
   $iterm connect [$db_block findNet $name]
 }
-lappend report_lines [eco_figures "after repair, before legalisation"]
-
-# Only new and resized cells move
-set locked {}
-set changed {}
-foreach inst [$db_block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq $master} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+estimate_parasitics -placement
+lappend report_lines [eco_figures "after repair on the placement estimate"]
 
 # Wires of every net on a new, resized or moved cell go, so that the router
 # connects them again.
@@ -150,7 +172,7 @@ dict for {name net} $touched {
   }
 }
 set line [format "eco: %d cells new or resized, %d removed, %d nets to route again" \
-  [llength $changed] $removed [dict size $touched]]
+  $changed $removed [dict size $touched]]
 puts $line
 lappend report_lines $line
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
