@@ -355,3 +355,43 @@ proc repair_setup {margin estimate} {
   estimate_parasitics {*}$estimate
   repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 }
+
+# Metal1 keep-out around the SRAM macros
+# The tables' Metal1 is wider than 0.15 um at their edges, where the kit's
+# rule M1.e wants 0.22 um of space, and the LEF does not tell the router so.
+# A router wire 0.09 um from the 256x64 table's edge broke the rule twice in
+# one routed partition. A 0.3 um strip of Metal1 obstruction on each side of
+# every SRAM keeps wires at that distance.
+proc sram_metal1_keepout {} {
+  global sram_macros
+  set db_block [ord::get_db_block]
+  set dbu [$db_block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer Metal1]
+  set width [expr {round(0.3 * $dbu)}]
+  set strips 0
+  foreach obstruction [$db_block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+      return 0
+    }
+  }
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_macros} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach strip [list \
+        [list [expr {$x0 - $width}] [expr {$y0 - $width}] $x0 [expr {$y1 + $width}]] \
+        [list $x1 [expr {$y0 - $width}] [expr {$x1 + $width}] [expr {$y1 + $width}]] \
+        [list $x0 [expr {$y0 - $width}] $x1 $y0] \
+        [list $x0 $y1 $x1 [expr {$y1 + $width}]]] {
+      odb::dbObstruction_create $db_block $layer {*}$strip
+      incr strips
+    }
+  }
+  puts "flow: $strips Metal1 keep-out strips beside the SRAMs"
+  return $strips
+}

@@ -9,6 +9,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+sram_metal1_keepout
 
 detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -130,8 +130,11 @@ set changed [legalise_changes $masters]
 # legalised placement now, and slews, setup and hold are repaired once more.
 estimate_parasitics -placement
 lappend report_lines [eco_figures "legalised, placement estimate"]
+# The estimate reads long nets about a fifth lower than the extraction
+# (two nets at 1.065 ns there passed the first repair), so slews keep a
+# quarter in hand in this pass.
 set masters [snapshot_masters]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_design -slew_margin 25 -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 incr changed [legalise_changes $masters]
@@ -181,6 +184,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+sram_metal1_keepout
 detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
