@@ -11,3 +11,10 @@ set_input_delay {*}$word_clock -max $scan_budget $scan_control
 set_input_delay {*}$word_clock -min 0.0 $scan_control
 set_input_delay {*}$bus_clock -max $scan_budget -add_delay $scan_control
 set_input_delay {*}$bus_clock -min 0.0 -add_delay $scan_control
+
+# Each domain times the scan controls against its own clock. The copy of a
+# control that the other clock launches would only be a crossing, which the
+# static controls never make, and its input delay counts from that clock's
+# tree, so it is cut.
+set_false_path -from [get_clocks clk] -through $scan_control -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through $scan_control -to [get_clocks clk]
