@@ -121,6 +121,57 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 lappend report_lines [eco_figures "after repair on the extraction"]
+
+# A net whose slew the repair left over the limit on the extraction gets a
+# buffer beside its driver. The repair rebuffers from its own wire model,
+# which passed a 185 um net behind an xor2_1 (the only size) that read
+# 1.065 ns at sign-off.
+set violators_report $build_dir/reports/5_3_eco_slew_violators.txt
+report_check_types -max_slew -violators > $violators_report
+set fd [open $violators_report]
+set slew_nets [dict create]
+foreach line [split [read $fd] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set slew_nets [get_full_name $net] 1
+  }
+}
+close $fd
+set driver_buffers 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach name [dict keys $slew_nets] {
+  set net [$db_block findNet $name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set buffer [odb::dbInst_create $db_block $buffer_master eco_slew_$driver_buffers]
+  set stub [odb::dbNet_create $db_block eco_slew_${driver_buffers}_net]
+  $driver disconnect
+  $driver connect $stub
+  [$buffer findITerm A] connect $stub
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr driver_buffers
+}
+lappend report_lines "eco: $driver_buffers buffers beside drivers whose nets were still over the slew limit"
 set changed [legalise_changes $masters]
 
 # Repair on the placement estimate
