@@ -174,6 +174,11 @@ foreach name [dict keys $slew_nets] {
 lappend report_lines "eco: $driver_buffers buffers beside drivers whose nets were still over the slew limit"
 set changed [legalise_changes $masters]
 
+# The changed nets get global routes before the second pass, which at the
+# top otherwise stopped on a net without them (GRT-0703).
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+
 # Repair on the placement estimate
 # The extraction has no wires for the nets that the repair made, so a hold
 # buffer that drives a long net to a table pin goes unseen there (0.91 ns
