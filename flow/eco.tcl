@@ -140,14 +140,14 @@ foreach line [split [read $fd] \n] {
   }
   set net [get_nets -quiet -of_objects $pin]
   if {$net ne ""} {
-    dict set slew_nets [get_full_name $net] 1
+    set db_net [sta::sta_to_db_net $net]
+    dict set slew_nets [$db_net getName] $db_net
   }
 }
 close $fd
 set driver_buffers 0
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-foreach name [dict keys $slew_nets] {
-  set net [$db_block findNet $name]
+dict for {name net} $slew_nets {
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -174,24 +174,22 @@ foreach name [dict keys $slew_nets] {
 lappend report_lines "eco: $driver_buffers buffers beside drivers whose nets were still over the slew limit"
 set changed [legalise_changes $masters]
 
-# The changed nets get global routes before the second pass, which at the
-# top otherwise stopped on a net without them (GRT-0703).
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
 
 # Repair on the placement estimate
 # The extraction has no wires for the nets that the repair made, so a hold
 # buffer that drives a long net to a table pin goes unseen there (0.91 ns
 # against the SRAM's 0.595 ns in one run). Every net is estimated from the
-# legalised placement now, and slews, setup and hold are repaired once more.
+# legalised placement now, and slews and hold are repaired once more.
 estimate_parasitics -placement
 lappend report_lines [eco_figures "legalised, placement estimate"]
 # The estimate reads long nets about a fifth lower than the extraction
 # (two nets at 1.065 ns there passed the first repair), so slews keep a
 # quarter in hand in this pass.
+# Setup is left to the first pass: its repair here stopped the top on a
+# net without global routes (GRT-0703), and on the partition it changed
+# nothing.
 set masters [snapshot_masters]
 repair_design -slew_margin 25 -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 incr changed [legalise_changes $masters]
 foreach lifted $lifted_diodes {
