@@ -278,11 +278,189 @@ The flow's own figure at global route is now pessimistic (-1.556 ns against
 -0.608 ns at sign-off), as the RC correlation record foresaw: the global
 routes are longer than the detailed ones. The worst path is still the P6
 position sum, from the running phase through 46 cells to a slot position.
-The next step is a faster adder structure there than the ripple chain that
-synthesis maps.
+The section below shows that the adder structure was not the cause.
 
 The scan chains were not shifted in simulation on the routed database, and
 the GDS was streamed with the kit's layer map, which puts pins on the drawing
 purpose and on the pin purpose (for example 50/0 and 50/2 on Metal4) and
 their labels on purpose 25. A pin copy from purpose 16 to purpose 20 was not
 needed with this map.
+
+Why the phase sums missed, and the density study
+------------------------------------------------
+
+The third run's worst path was read on its routed database with the
+instances' locations. It left the running-phase register at (547, 847) um,
+went down the partition to (524, 121) um and came back up to the position
+register near (322, 779) um: 2,170 um of Manhattan length between successive
+cells of one 31-cell path, in a partition 726 um wide. The carry chain runs
+from the fine bits of a slot's sum to its position bits, and the placer had
+pulled the fine registers south along their pipeline to the edge pins while
+the position registers stayed beside the crossbar. At a target density of
+0.62, just above the utilisation, the placer spreads everything evenly, and
+a chain of two-pin pipeline nets has no preferred spot on its line.
+
+Two changes to the logic were measured first and dropped:
+
+* The P6 module synthesised and placed alone (no wires to speak of) met
+  7.5 ns with 2.0 ns to spare, so the sums' logic depth is not the limit.
+* Adding the slot's own offset at P5, so that P6 adds two operands instead
+  of three, gained 0.04 ns on P6 alone and made the P5 sums the worst path
+  at placement (-0.279 ns). The RTL was left as it was.
+
+Raising the timing-driven placer's net weights (maximum 5, worst 20% of
+nets) made the placed path longer (2,204 um) and the placement slack
+-0.593 ns. Raising the target density did what was wanted. Each line below
+is ``make final BLOCK=edge_channel`` on a clean checkout of commit 8bce9c2
+(the flow of the third run, commit 2d7aff9) with only the density changed, then sign-off's slack, electrical and clocks
+checks (``--only slack,electrical,clocks``) on the final database:
+
+======================================= ========== ========== ==========
+Figure                                  0.62 (run  0.75       0.85
+                                        3)
+======================================= ========== ========== ==========
+Worst P6 path length, placed (um)       2,170      1,081      1,561
+Setup WNS after placement, flow (ns)    +0.182     +0.219     +0.265
+Setup WNS after the tree, flow (ns)     +0.041     +0.110     +0.023
+Setup WNS at global route, flow (ns)    -1.556     -0.258     -0.078
+Global route overflow regions           0          0          0
+Setup WNS final, flow extraction (ns)   -0.414     -0.135     -0.008
+Setup WNS, sign-off (ns)                -0.608     -0.415     -0.138
+Failing setup endpoints, sign-off       17         3          1
+Hold WNS, sign-off (ns)                 +0.019     -0.046     -0.014
+Slew violations, sign-off (slow)        19         17         5
+Clock pins over the slew limit          0          1          0
+Cell area after routing (um2)           385,232    379,741    376,129
+======================================= ========== ========== ==========
+
+At 0.85 the P6 sums meet timing. The one setup miss left is the enable of
+the data-path clock gate (``u_crossbar.overflow_edge[14]_reg`` to
+``u_datapath_gate.u_cell/GATE``): the gate sits at the root of its tree,
+so its clock comes about 1.2 ns before the registers' and the enable has
+that much less time. The hold misses are six writes into the 256x32
+table's ``A_DIN`` at the fast corner, by up to 14 ps. Both are left to the
+ECO round, which repairs on sign-off's own extraction. At 0.75 the ungated
+tree hung ``u_tables.precomp_enable_reg`` on a leaf net 575 um from its
+buffer (226 ps of clock slew at the typical corner), the case that the
+tree stage now mends with a buffer of its own beside any register more than
+150 um from its driver.
+
+Fourth routed run: the release build
+------------------------------------
+
+The fourth run is the partition of the release build. Its stages up to
+detailed routing come from ``make signoff`` on a clean checkout of commit
+04907f8 (density 0.85, the tree's far-sink buffers). The ECO round was then
+reworked four times on that routed database, each time on what sign-off
+found, and the final stage and sign-off were run with the ECO round of
+commit 32b1b98. The flow's stages before routing are the same in both
+commits. Commit f6ab7b6 added a Metal1 keep-out beside the SRAMs to the
+routing stage, which this run's routing did not have; the ECO round adds the
+same keep-out before its own routing, and that cleared the two M1.e markers.
+
+=============================== ========= ========== ========== =========
+Stage (flow, slow corner)       WNS (ns)  Hold (ns)  Overflow   Cells
+=============================== ========= ========== ========== =========
+synthesis                       -         -          -          12,999
+placement                       +0.152    -          -          -
+clock tree                      +0.149    +0.041     -          -
+global route                    -0.011    +0.045     0          -
+detailed route                  -         -          0 DRC      -
+ECO, before (extraction)        -0.188    -0.035     -          -
+ECO, after                      +0.300    +0.051     -          -
+final (flow extraction)         +0.147    +0.038     -          17,889
+=============================== ========= ========== ========== =========
+
+The ECO round read sign-off's own extraction of the routed database
+(``5_3_eco.txt``):
+
+.. code-block:: text
+
+   eco before: setup -0.188 ns (tns -0.735), hold -0.035 ns, 20 slew and 0 capacitance violations
+   eco after repair on the extraction: setup -0.035 ns (tns -0.035), hold 0.030 ns, 2 slew and 0 capacitance violations
+   eco: 1 buffers beside drivers whose nets were still over the slew limit
+   eco legalised, placement estimate: setup 0.300 ns (tns 0.000), hold 0.051 ns, 2 slew and 0 capacitance violations
+   eco after repair on the placement estimate: setup 0.300 ns (tns 0.000), hold 0.051 ns, 0 slew and 0 capacitance violations
+   eco: 102 cells new or resized, 0 removed, 225 nets to route again
+   router_violations 0
+   antenna_violations 0
+
+The flow's figures before the ECO round count the scan controls at the
+function period, which sign-off does not, so its setup figure there is
+lower than sign-off's. Each rework of the round came from a sign-off
+finding on this database:
+
+* Diodes made some nets break the fanout limit in the timer, and the repair
+  split such a net of the reset bypass with small buffers whose new wires
+  it could not see (recovery -0.81 ns in shift mode). The diodes are now
+  taken off such nets during the repair.
+* Hold buffers on the 256x64 table's ``A_DIN`` pins sat beside their
+  registers, 500 um from the table, and drove the pins at 0.91 ns against
+  the SRAM's 0.595 ns. Sign-off's extraction has no wires for new nets, so a
+  second pass repairs slews and hold on the legalised placement's estimate.
+* A 185 um net behind an ``sg13g2_xor2_1``, which has no larger size, read
+  1.065 ns and passed the repair's own wire model. Each net still over the
+  limit on the extraction now gets a buffer beside its driver.
+* Two router wires 0.09 um from the 256x64 table's edge broke M1.e. The
+  Metal1 keep-out now stands beside every SRAM.
+
+Sign-off of the fourth run, ``signoff run signoff/edge_channel.toml
+--record`` (15 minutes, in the release build's checkout, beside the locked
+limits), with the partition's rows taken off the pending list, passes:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, grid, bench, antenna, crossings,
+         parasitics, corners, electrical, slack, coverage, macros, equiv, clocks,
+         constrained, exceptions, sdc, gatesim, rtl, mutants, power, ir, routing,
+         lvs, drc, goals
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_latency_cycles=9 bench_word_rate=1 synth_cells=12999 die_area_um2=8.4496e+05
+            core_area_um2=8.2295e+05 cell_area_um2=3.7716e+05 wire_length_um=1.277e+06
+            power_mw=45.931 period_ns=7.5 setup_slack_ns=0.054646 hold_slack_ns=0.040211
+   SIGNOFF PASS edge_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures are in ``runs/signoff.csv``, written by that run, and later runs
+are held to them. The worst setup path is the enable of the data-path
+clock gate, which gets its clock about 1.2 ns ahead of the registers:
+
+.. code-block:: text
+
+   Startpoint: u_crossbar.overflow_edge[14]_reg (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_datapath_gate.u_cell (rising clock gating-check end-point clocked by clk)
+                       0.0023    1.8472 ^ u_crossbar.overflow_edge[14]_reg/CLK (sg13g2_sdfrbpq_1)
+        1   35.0116    0.7055    0.6593    4.5129 v _19313_/Y (sg13g2_nand4_1)
+                       0.1079    0.0137    7.3824 v u_datapath_gate.u_cell/GATE (sg13g2_slgcp_1)
+                       0.0144    7.8378 ^ u_datapath_gate.u_cell/CLK (sg13g2_slgcp_1)
+                                           0.0546   slack (MET)
+
+Global routing used 61% of Metal2 and no layer overflowed:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal1           17770          3481           19.59%             0 /  0 /  0
+   Metal2           65660         40239           61.28%             0 /  0 /  0
+   Metal3          106610         53383           50.07%             0 /  0 /  0
+   Metal4          108954         52587           48.27%             0 /  0 /  0
+   Metal5          166640         22356           13.42%             0 /  0 /  0
+
+.. image:: edge_channel_route4.png
+   :width: 300
+
+Utilisation after routing is 63.2% with the macros (cells 377,158 um2,
+macros 142,669 um2, core 822,954 um2), and the cell density outside the
+macros is 55.4%.
+
+Weaknesses of this run:
+
+* The result of synthesis varies between runs of the same commit: four
+  runs started together gave 12,998 cells and later single runs 12,999,
+  with ABC's mapping the only difference in the log. The cause was not
+  found, so a rebuild is not bit-for-bit the run recorded here.
+* The ECO round's second pass repairs slews and hold only. Its setup repair
+  stopped the top on a net without global routes (GRT-0703), so setup is
+  repaired on the extraction alone.
+* The flow's own final timing reads the clock-gate enable at -0.012 ns
+  where sign-off reads +0.055 ns; the stage-margins check counts it
+  (runs/stage_margins.rst).
