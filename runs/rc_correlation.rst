@@ -143,3 +143,33 @@ Not checked
 * 81 endpoints are unconstrained and left out: 79 antenna diode inputs and
   the outputs of two repair buffers (``place6183``, ``place6184``) that drive
   nothing and so have no parasitics.
+
+Release build
+-------------
+
+``make rc-correlation BLOCK=edge_channel`` on the release build's final
+partition (the fourth routed run, with the RC generator that adds both edges
+of a wire and the cut resistances of the technology LEF):
+
+.. code-block:: text
+
+   layer       length_um   flow_fF/um extract_fF/um      flow_pF   extract_pF     diff
+   Metal1        18665.5      0.14098      0.12586        2.631        2.349   +12.0% FAIL
+   Metal2       316296.3      0.16897      0.15730       53.446       49.753    +7.4% FAIL
+   Metal3       409555.8      0.17357      0.17961       71.086       73.559    -3.4% pass
+   Metal4       381478.1      0.16962      0.17815       64.706       67.960    -4.8% pass
+   Metal5       150890.7      0.15201      0.15516       22.936       23.412    -2.0% pass
+   rc_correlation: total wire capacitance 217.033 pF extracted, 214.806 pF from layer RC
+     on the routed wires (-1.0%), 229.562 pF from the global routes (+5.8%, not judged)
+   rc_correlation: 241 endpoints compared, worst slack 0.011 ns estimated and 0.283 ns
+     extracted, difference from -0.045 to +0.620 ns, 163 beyond 0.225 ns
+   rc_correlation: FAIL (165 misses)
+
+The corrected RC brings Metal3 to Metal5, which carry most of the wire,
+within 5%, and the total within 1%. Metal1 and Metal2 now read high, by 12%
+and 7%: the generator's neighbour at 1.75 tracks on both sides is denser
+than the short, sparse wires on those layers. The slack comparison fails
+the other way from the first run: the estimate on the global routes is now
+pessimistic, by up to 0.62 ns on the P6 sums and the running phase, because
+the global routes are 6% longer than the detailed ones and the low layers
+read high. Both misses stand in the pending list.

@@ -116,3 +116,26 @@ Not checked
   two unloaded buffer outputs at the end) are left out. An endpoint that met
   the placement margin but has no final slack would fail the check; there
   were none.
+
+Release build
+-------------
+
+``make stage-margins BLOCK=edge_channel`` on the release build's partition
+(the fourth routed run, after its ECO round):
+
+.. code-block:: text
+
+   stage  margin_ns endpoints met_margin   failing   missing worst_final_ns needed_ns
+   place      0.300      5787      5785         1         0         -0.012 above 2.484
+     u_datapath_gate.u_cell/GATE                    place +2.484 ns, final -0.012 ns
+   cts        0.150      5787      5786         1         0         -0.012 above 0.517
+     u_datapath_gate.u_cell/GATE                    cts +0.517 ns, final -0.012 ns
+   route      0.050      5787      5779         0         0          0.122 above -0.009
+   stage_margins: FAIL (1 endpoints met the placement margin and fail or have no slack at the end)
+
+The one endpoint is the data-path clock gate's enable. Placement times it
+with ideal clocks, so it sees none of the 1.2 ns by which the gate's clock
+leads the registers', and no placement margin covers that. The script's own
+final timing reads it at -0.012 ns, where sign-off reads +0.055 ns on the
+same database with its own extraction. The 67 ps between the two were not
+traced. The check fails and stands in the pending list.
