@@ -405,7 +405,7 @@ finding on this database:
   Metal1 keep-out now stands beside every SRAM.
 
 Sign-off of the fourth run, ``signoff run signoff/edge_channel.toml
---record`` (15 minutes, in the release build's checkout, beside the locked
+--record`` (11 minutes, in the release build's checkout, beside the locked
 limits), with the partition's rows taken off the pending list, passes:
 
 .. code-block:: text

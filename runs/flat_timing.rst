@@ -109,3 +109,45 @@ The setup miss is the partition's own P6 sums, as in its sign-off run. The
 hold miss is at the top's vector port registers, which pass at sign-off's
 minimum RC; this script reads one nominal extraction at both corners. The
 40 drivers without parasitics drive no load.
+
+Release build
+-------------
+
+``make flat-timing`` on the release build's final databases (the fourth
+routed partition and the second routed top):
+
+.. code-block:: text
+
+   flat_timing: func slow setup 0.283 ns hold 0.144 ns (6_final)
+   flat_timing: func fast setup 2.622 ns hold -0.109 ns (6_final)
+   flat_timing: shift slow setup 2.513 ns hold 0.144 ns (6_final)
+   flat_timing: shift fast setup 5.467 ns hold -0.109 ns (6_final)
+   flat_timing: FAIL (6_final)
+
+Setup now passes across the levels. Hold fails at the fast corner on 20
+paths, all from the top's broadcast registers into a partition's P0 input
+registers, by up to 0.109 ns:
+
+.. code-block:: text
+
+   Startpoint: g_broadcast[0].u_broadcast.ctrl_start_offset[0]_reg
+   Endpoint: u_channel0/start_offset_p0[0]_reg
+      0.002    1.261 ^ g_broadcast[0].u_broadcast.ctrl_start_offset[0]_reg/CLK (sg13g2_sdfrbpq_1)
+      0.157    1.418 v g_broadcast[0].u_broadcast.ctrl_start_offset[0]_reg/Q (sg13g2_sdfrbpq_1)
+      0.053    1.472 v u_channel0/hold9497/X (sg13g2_buf_1)
+      0.096    1.568 v u_channel0/input8759/X (sg13g2_buf_1)
+      0.007    1.574 v u_channel0/start_offset_p0[0]_reg/D (sg13g2_sdfrbpq_1)
+      0.004    1.745 ^ u_channel0/start_offset_p0[0]_reg/CLK (sg13g2_sdfrbpq_1)
+      0.050    1.795   clock uncertainty
+     -0.112    1.683   library hold time
+             -0.109   slack (VIOLATED)
+
+At the fast corner the broadcast registers are clocked at 1.26 ns and the
+partition's P0 registers at 1.75 ns. The top's tree was balanced to the
+partition view's mean insertion delay, and the view's hold arcs at the
+partition inputs let the top's sign-off pass these paths (+0.056 ns worst
+hold), so neither the flow nor sign-off repaired them. This is the hazard
+that the plan names for the fast corner. A hold margin at the partition
+inputs in the top's flow, or delay at the broadcast registers' outputs,
+would close it; neither was tried in this build. The 32 drivers without
+parasitics drive no load.

@@ -1,4 +1,20 @@
 name,figure,value
+baobab_tg,bench_vector_rate,1
+baobab_tg,bench_word_rate,1
+baobab_tg,cell_area_um2,273479
+baobab_tg,core_area_um2,4.47515e+06
+baobab_tg,die_area_um2,4.545e+06
+baobab_tg,excepted_endpoints,2942
+baobab_tg,exceptions,10
+baobab_tg,hold_slack_ns,0.056325
+baobab_tg,max_delays_ns,7.5
+baobab_tg,period_ns,7.5
+baobab_tg,pin_rate_gbps,2.13333
+baobab_tg,power_mw,200.745
+baobab_tg,setup_slack_ns,0.515017
+baobab_tg,synth_cells,5723
+baobab_tg,timed_endpoints,14711
+baobab_tg,wire_length_um,1.13905e+06
 edge_channel,bench_latency_cycles,9
 edge_channel,bench_word_rate,1
 edge_channel,cell_area_um2,377158

@@ -366,3 +366,104 @@ ignores, is now listed with its reason. Electrical stays open (no port buffer
 on the 640 edge outputs, seven FIFO address pins over the SRAM's slew limit),
 and so does levels, because the partition's own run does not pass and its RTL
 has changed since. The density rules were not checked.
+
+Second routed top: the release build
+------------------------------------
+
+The second routed top was built with ``make views`` and ``make final
+BLOCK=baobab_tg`` at commit 32b1b98 on the release build's partition (the
+fourth routed partition, which passes its own sign-off), each view written
+in a session of its own. Against the first routed top it has:
+
+* four rows of cells in the strip under the partitions (the partitions 30 um
+  above the south edge instead of 10 um), where each of the 640
+  ``chN_edge_*`` outputs gets its port buffer;
+* a diode beside each of the 576 partition inputs and beside each of the 664
+  gates that a partition drives, put in before global routing, since the
+  partition's abstract carries no antenna areas;
+* the TopMetal1 straps in VDD/VSS pairs at 50.37 um, a divisor of the
+  partition pitch, so that a pair stands in every channel. With the 2.4 um
+  wider partition the even pattern left no strap in a channel, and the whole
+  VSS grid over the partitions was apart from the band's;
+* flow constraints that time the scan controls against each domain's own
+  clock only (the copy launched by the other clock was the worst flow path,
+  -1.61 ns after the tree);
+* the ECO round on sign-off's extraction, as for the partition.
+
+=============================== ========= ========== ========== =========
+Stage (flow, slow corner)       WNS (ns)  Hold (ns)  Overflow   Cells
+=============================== ========= ========== ========== =========
+placement                       +0.088    -          -          8,451
+clock tree                      -0.488    +0.048     -          -
+global route                    -0.573    +0.049     0          -
+detailed route                  -         -          0 DRC      -
+ECO, before (extraction)        -0.651    -0.025     -          -
+ECO, after                      -0.477    +0.049     -          -
+final (flow extraction)         -0.546    -0.001     -          11,520
+=============================== ========= ========== ========== =========
+
+The flow's setup figures from the tree on are the scan controls into the
+partitions' pins (``scan_en`` and ``scan_mode`` with 3.4 ns of input delay
+after a 3.1 ns tree at the function period), which the flow constraints keep
+so that shift paths get hold repair and which sign-off holds constant. The
+mean insertion delay of the top's registers is 3.071 ns at the slow corner
+and 1.349 ns at the fast one.
+
+Global routing, with the diodes in:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal1           48103          7223           15.02%             0 /  0 /  0
+   Metal2          108413         24484           22.58%             0 /  0 /  0
+   Metal3          139269         55296           39.70%             0 /  0 /  0
+   Metal4          186280         11872            6.37%             0 /  0 /  0
+   Metal5          234445         58327           24.88%             0 /  0 /  0
+
+.. image:: top_route2.png
+   :width: 80%
+
+``make utilisation BLOCK=baobab_tg`` on the release build's top:
+
+.. code-block:: text
+
+   utilisation: baobab_tg 6_final.odb, 11520 cells 273479 um2, 7 macros 3659377 um2, core 4475152 um2
+   utilisation: cells and macros over the core 87.9%, cells over the core outside the macros 33.5%
+   utilisation: pass channel u_channel0 to u_channel1 29.76 um (0 to 30)
+   utilisation: FAIL u_channel0 FIRM at (18.72 30.00) to (744.48 1194.24), 30.00 um above the south edge (at most 10, one row)
+   utilisation: FAIL (4 misses)
+
+The channels meet the 30 um limit. The partitions stand 30 um above the
+south edge, where the plan's floorplan and this check allow 10 um, because
+four rows of port buffers stand under them. One row would hold a
+partition's 160 buffers and 160 diodes in about 540 um of its 726 um width,
+with the core margin cut to one row and no halo under the partitions, which
+would keep the 10 um; that was not tried in this build, and the check fails
+as a listed miss.
+
+Sign-off of the second routed top
+---------------------------------
+
+``signoff run signoff/baobab_tg.toml --record`` on the second routed top,
+after the partition's own run had passed, with the top's rows taken off the
+pending list, passes every check that applies (14 minutes on this machine):
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, grid, bench, antenna, crossings,
+         parasitics, corners, electrical, slack, coverage, macros, equiv, clocks,
+         constrained, exceptions, sdc, gatesim, rtl, mutants, power, ir, routing,
+         lvs, drc, levels, goals
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_vector_rate=1 bench_word_rate=1 synth_cells=5723 die_area_um2=4.545e+06
+            core_area_um2=4.4752e+06 cell_area_um2=2.7348e+05 wire_length_um=1.139e+06
+            power_mw=200.75 period_ns=7.5 setup_slack_ns=0.51502 hold_slack_ns=0.056325
+            timed_endpoints=14711 pin_rate_gbps=2.1333
+   SIGNOFF PASS baobab_tg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every edge output now has its port buffer, and the FIFO macros' address
+pins meet the SRAM's slew limit, so electrical passes. Levels passes on the
+partition's own passing run. The sign-off checks read the partitions through
+their views; the project's flat timing across the levels fails on hold at
+the fast corner (runs/flat_timing.rst), and the stricter antenna deck for
+the partitions' edges was not run.
