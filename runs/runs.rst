@@ -18,6 +18,10 @@ partition route 1     final           -1.204   -        +0.053    2         0 (1
 partition route 2     final, sign-off -1.053   -32.42   -0.008    46        0     380,200    edge_channel_route.rst
 partition route 3     final, sign-off -0.608   -3.727   +0.019    0         0     385,230    edge_channel_route.rst
 top route             final, timing   +0.617   0.000    +0.013    0         0     265,514    top_route.rst
+density 0.75          final, timing   -0.415   -        -0.046    0         0     379,741    edge_channel_route.rst
+density 0.85          final, timing   -0.138   -        -0.014    0         0     376,129    edge_channel_route.rst
+partition route 4     sign-off PASS   +0.055   0.000    +0.040    0         0     377,158    edge_channel_route.rst
+top route 2           sign-off PASS   +0.515   0.000    +0.056    0         0     273,479    top_route.rst
 ===================== =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -26,3 +30,8 @@ setup, fast for hold), and its overflow is the global router's count before
 repair. The top's route figures are sign-off's timing group (slow setup, fast hold, both modes). The top's area is its own cells; its slack is in function mode (+0.196 ns
 with the flow constraints, which also time the scan controls at the function
 period).
+
+The density runs are the third run's flow with only the placement density
+changed, judged by sign-off's slack, electrical and clocks checks alone.
+Partition route 4 and top route 2 are the release build, both signed off
+with ``SIGNOFF PASS`` (``runs/release.rst``).

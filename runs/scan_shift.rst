@@ -203,3 +203,27 @@ is checked by the partition's own run only, since the partition has a single
 clock. ``SCAN_DB`` and ``SCAN_REPORT`` replace the top's database and report.
 The partition's netlist and report are always taken from
 ``build/edge_channel``.
+
+Release build
+-------------
+
+On the release build's final databases both levels pass:
+
+.. code-block:: text
+
+   make scan-shift BLOCK=edge_channel
+   scan_shift: chain 0 length 656 in the report, 656 at scan_out, 0 flop mismatches
+   scan_shift: chain 1 length 659 in the report, 659 at scan_out, 0 flop mismatches
+   scan_shift: chain 2 length 656 in the report, 656 at scan_out, 0 flop mismatches
+   scan_shift: chain 3 length 657 in the report, 657 at scan_out, 0 flop mismatches
+   scan_shift: PASS (4 chains, 2628 flops, 723 cycles, 1035429 flop checks)
+
+   make scan-shift BLOCK=baobab_tg
+   scan_shift: chain 16 length 792 in the report, 792 at scan_out, 0 flop mismatches
+   scan_shift: chain 17 length 788 in the report, 788 at scan_out, 0 flop mismatches
+   scan_shift: chain 18 length 788 in the report, 788 at scan_out, 0 flop mismatches
+   scan_shift: chain 19 length 86 in the report, 86 at scan_out, 0 flop mismatches
+   scan_shift: PASS (20 chains, 12966 flops, 856 cycles, 6700935 flop checks)
+
+Here the top and the partition netlist inside it come from the same build,
+so the partition simulated is the one whose abstract the top placed.

@@ -110,3 +110,22 @@ vector and write no table, so the data outputs (``chN_edge_fine_delay`` and
 most of ``apb_prdata``) are not held to known values. Scan mode is not
 covered, and the netlists are the synthesised ones, without the scan chains
 and repair buffers of the placed design.
+
+Release build
+-------------
+
+On the release build ``make xcheck`` passes on both netlists:
+
+.. code-block:: text
+
+   gate_channel: xcheck edge_channel: PASS (64 cycles checked)
+   gate_top: xcheck baobab_tg: PASS (136 cycles checked, 3 APB accesses)
+   xcheck: PASS (netlists only, RTL not simulated for 2 of 2 benches)
+
+The RTL runs no longer compile. Since commit 2d7aff9 the P6 sums select one
+of three high sums with the low sum's carry as an index into an array, and
+Icarus rejects that index (``A reference to a net or variable (`slot') is not
+allowed in a constant expression``). The check says so in its verdict, and
+its requirement, the netlists after reset, is met; the RTL side of the
+four-state check is not run until the sums are written in a form that
+Icarus reads.
