@@ -136,4 +136,4 @@ check of its own in its place.
 rebuilds every level to GDS, runs the sign-off command on each level and
 then the project's own checks. From a clean checkout it should take about two
 and a half hours on four threads a stage, by the stages' times in the run
-records; over an up-to-date build it took 40 minutes.
+records; over an up-to-date build it took 28 minutes.
