@@ -15,7 +15,9 @@ into transition, level, drive enable and 7-bit fine delay for its serializer.
 **Status: both levels signed off.** On the release build, `signoff run
 signoff/edge_channel.toml` ends `SIGNOFF PASS edge_channel: 29 passed` and
 `signoff run signoff/baobab_tg.toml` ends `SIGNOFF PASS baobab_tg: 30 passed`,
-with their figures recorded in `runs/signoff.csv`. Four of the project's own
+with their figures recorded in `runs/signoff.csv`; `make signoff` over the
+same build then passes them again with the figures compared (30 and 31
+checks). Four of the project's own
 checks still fail and stand in `signoff/pending`: flat timing across the
 levels (hold -0.109 ns at the fast corner into the partitions' input
 registers), RC correlation, stage margins and the floorplan check of the
