@@ -51,7 +51,6 @@ set core_ury [expr {[$core yMax] / double($dbu)}]
 
 # Tables along the side edges, flush with the north edge, pins facing the column
 # The 256x64 stands at the west in R90 and the 256x32 at the east in R270.
-set table_halo 6.0
 proc place_table {inst orient x y} {
   global dbu
   $inst setOrient $orient

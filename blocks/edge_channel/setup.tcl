@@ -19,6 +19,9 @@ set scan_synchronisers {{u_reset_sync.stage1_reg u_reset_sync.stage2_reg}}
 
 # Floorplan
 set core_utilisation 0.56
+# Keep-out round each table, with no rows in it (floorplan.tcl); the diodes at
+# the tables' inputs stand just outside it (global_route.tcl).
+set table_halo 6.0
 set aspect_ratio 1.6
 
 # Setup margins by stage
