@@ -134,9 +134,11 @@ The floorplan and clock scripts are written for their block and find every
 object by query. The partition's outline follows from its synthesised cell
 area at the starting utilisation and aspect ratio of its setup file, while the
 top's outline is set in its setup file and grows only if the partition row or
-the band for the top's logic does not fit. Only the top has a
-``global_route.tcl``, which puts antenna diodes at the partitions' edges
-because the partition's abstract carries no antenna areas. ``flow/eco.tcl``
+the band for the top's logic does not fit. Both blocks have a
+``global_route.tcl`` that puts antenna diodes beside pins of hard blocks
+whose views carry no antenna areas that the router weighs: the top's beside
+every partition input and every gate that a partition drives, the partition's
+beside every table input that one of its cells drives. ``flow/eco.tcl``
 is the ECO round itself and the same for every block, while each block's
 ``eco.tcl`` sets the round's margins and its number of antenna rounds, with a
 reason where a value is the block's own.
