@@ -192,8 +192,8 @@ run for it.
        flat timing and the flow read sign-off's extraction at each corner.
        The measured skew is in the plan.
      - flat timing, both modes, both corners, on the final run of release
-       1.0: boundary hold +0.114 ns flat and +0.178 ns on the views at the
-       fast corner, ``status_*`` +0.267 ns (run record "Flat timing across
+       1.1: boundary hold +0.148 ns flat and +0.192 ns on the views at the
+       fast corner, ``status_*`` +0.265 ns (run record "Flat timing across
        the hierarchy")
    * - C2
      - The 2.7 ns edge-output budget is spent twice. A partition's ``edge_*``
@@ -205,8 +205,8 @@ run for it.
      - The partition's implementation constraint on ``edge_*`` is 2.9 ns,
        the 2.7 ns plus the port stage and the slow-corner lateness, with the
        split in the plan's budget table. The locked 2.7 ns stays as it is.
-     - flat timing setup at the slow corner on the final run of release 1.0
-       (+0.018 ns worst, inside a partition), and sign-off of the top on the
+     - flat timing setup at the slow corner on the final run of release 1.1
+       (+0.059 ns worst, inside a partition), and sign-off of the top on the
        ``chN_edge_*`` ports
    * - C3
      - The floorplan check held the partitions to 10 um above the south edge

@@ -13,12 +13,13 @@ block holds 11 SRAM macros in all. It has one supply pair, ``VDD`` and
 ``VSS``.
 
 Unless a table names another run, the figures here come from the final run
-of release 1.0, commit 3a1cfc5. That run built both levels with one ``make
+of release 1.1, commit 5da16b9. That run built both levels with one ``make
 signoff`` from a clean clone of the commit and then ran sign-off and the
-project's own checks over them. The run record Release 1.0 gives its steps
-and results. Synthesis is now repeatable, and the partition synthesises to
-12,876 cells in every run of this commit (run record Synthesis
-repeatability), so a rebuild of the commit starts from the same netlists.
+project's own checks over them. The run record Release 1.1 gives its steps
+and results. Synthesis is repeatable (run record Synthesis repeatability),
+and this run synthesised the partition to the same netlist of 12,876 cells
+and the top to the same netlist of 5,723 cells as the runs of that record,
+so a rebuild of the commit starts from the same netlists.
 
 Ports
 -----
@@ -132,7 +133,7 @@ the port in the final run.
 
 A budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin, and so does the minimum of 0 ns. That
-arrival lies 2.82 ns behind the ``clk`` pin at the slow corner in the final
+arrival lies 3.14 ns behind the ``clk`` pin at the slow corner in the final
 run (see Clocks).
 The registers of the chip that exchange data with the block must therefore
 be balanced against this mean arrival. A weaker driver on an input or more
@@ -159,9 +160,9 @@ registers on that clock in the final run.
 Clock      Entry                     Function Shift   Slow   Typical Fast
                                      (ns)     (ns)    (ns)   (ns)    (ns)
 ========== ========================= ======== ======= ====== ======= ======
-``clk``    north edge, x = 1,915.68  7.5      40.0    2.820  1.793   1.230
+``clk``    north edge, x = 1,915.68  7.5      40.0    3.139  1.990   1.365
            um (133 MHz)
-``pclk``   west edge, y = 1,202.04   20.0     40.0    0.851  0.544   0.375
+``pclk``   west edge, y = 1,202.04   20.0     40.0    0.939  0.602   0.416
            um (50 MHz)
 ========== ========================= ======== ======= ====== ======= ======
 
@@ -170,7 +171,7 @@ its pin it drives the register tree behind a chain of balancing buffers, a
 repeater branch to each partition's clock pin, and a branch that clocks the
 FIFO SRAMs ahead of the registers. The SRAMs are clocked early because their
 hold times reach 1.05 ns at the slow corner. The registers at the ports lie
-within 0.132 ns of the mean on ``clk`` and within 0.138 ns on ``pclk`` at
+within 0.171 ns of the mean on ``clk`` and within 0.136 ns on ``pclk`` at
 the slow corner (sign-off's clocks check, final run). Delay stages in the
 top's tree balance the partitions' registers against the same mean at the
 fast corner, where hold across the boundary binds. The plan, section Budgets
@@ -352,23 +353,23 @@ a partition and 1.5% for the top, since the drops of the two levels add. The
 measured drops come from sign-off's ir check of the final run. It is a
 static analysis at the typical corner, with the power of the workload bench
 and ideal supplies at the level's pins. The top counted each partition with
-the power of the partition's sign-off run (46.3 mW).
+the power of the partition's sign-off run (46.4 mW).
 
 ========= ====== ======================= =======================
 Level     Share  VDD drop                VSS drop
 ========= ====== ======================= =======================
-partition 1.5%   0.032% (0.38 mV)        0.023% (0.28 mV)
-top       1.5%   0.060% (0.72 mV)        0.097% (1.16 mV)
-sum       3.0%   0.092% (1.10 mV)        0.120% (1.44 mV)
+partition 1.5%   0.031% (0.38 mV)        0.026% (0.31 mV)
+top       1.5%   0.059% (0.70 mV)        0.103% (1.23 mV)
+sum       3.0%   0.090% (1.08 mV)        0.128% (1.54 mV)
 ========= ====== ======================= =======================
 
-The top's worst ``VSS`` point lies near the ``clk`` entry on the north edge,
-and its worst ``VDD`` point at a clock buffer of the register tree at (634.32,
-1,266.81) um, in the band of top logic above ``u_channel0``. In the rows of
-port buffers under the partitions the worst drop is 0.040 mV on ``VDD`` and
-0.036 mV on ``VSS`` (the port-buffer strip check of the final run, run
-record Release 1.0). The drop of the chip's grid up to the TopMetal2 straps is not
-in these figures.
+The top's worst points on both nets lie just inside the ``clk`` entry on the
+north edge, at buffers of the balancing chain behind the pin, the ``VDD``
+point at (1,938.70, 1,486.03) um and the ``VSS`` point at (1,918.80,
+1,488.93) um. In the rows of port buffers under the partitions the worst
+drop is 0.040 mV on ``VDD`` and 0.036 mV on ``VSS`` (the port-buffer strip
+check of the final run, run record Release 1.1). The drop of the chip's grid
+up to the TopMetal2 straps is not in these figures.
 
 Scan test
 ---------
@@ -382,7 +383,7 @@ a synchronizer. The lengths come from the scan stitch's chain reports of the
 final run. In that run ``make scan-shift`` shifted a pattern through all 20
 chains of the top's final netlist, with the partition's final netlist in
 each instance, and found these lengths at ``scan_out`` and no flop out of
-place (run record Release 1.0).
+place (run record Release 1.1).
 
 ===== ================================== ======== ====== ============================
 Chain Ports                              Clock    Length Flops
@@ -466,7 +467,7 @@ SDC             the modes ``func`` and ``shift``
 =============== ==================================================================
 
 In the final run ``make handoff`` wrote these 11 files for each level from
-commit 3a1cfc5. The top's LEF abstract places its 962 signal pins exactly
+commit 5da16b9. The top's LEF abstract places its 962 signal pins exactly
 where the layout (``6_final.def``) has them, compared pin by pin. The
 manifests mark the checkout as changed, because sign-off's record file
 ``runs/signoff.csv`` and the run's log had been written into it. Neither is
@@ -475,24 +476,24 @@ an input to the views.
 Estimates and open items
 ------------------------
 
-Both levels pass sign-off in the final run. Of the project's own checks, RC
-correlation and the stricter antenna deck at both levels fail, and the
-others pass. A failing check of the project's own stands in the project's
-pending list with its figure. The points below were estimated, were not
-checked, or still fail.
+Both levels pass sign-off in the final run. Of the project's own checks,
+RC correlation fails and the others pass. A failing check of the project's
+own stands in the project's pending list with its figure. The points below
+were estimated, were not checked, or still fail.
 
-* RC correlation on the partition fails. Metal1 reads 6.3% above extraction,
-  where 5% is allowed, and 16 of the 210 endpoints compared differ by more than
-  225 ps, by up to 0.339 ns. Metal2 to Metal5 lie within 2.2%. The layer RC
-  was measured on the first release build's partition and was not measured
-  again on this one (run record RC correlation on the routed partition). The
-  figure concerns the flow's estimate before extraction. Sign-off times the
-  extracted layout.
+* RC correlation on the partition fails on its third attempt. Metal1 reads
+  8.2% above extraction, where 5% is allowed, and 4 of the 211 endpoints
+  compared differ by more than 225 ps, by up to 0.461 ns. Metal2 to Metal5
+  lie within 1.8%. The layer RC was measured on the first release build's
+  partition and was not measured again on this one (run record RC
+  correlation on the routed partition). The check stands in the pending list.
+  The figure concerns the flow's estimate before extraction. Sign-off times
+  the extracted layout.
 * Flat timing across the levels passes in both modes at the slow and fast
-  corners, with +0.018 ns worst setup and +0.027 ns worst hold. It was not
+  corners, with +0.059 ns worst setup and +0.030 ns worst hold. It was not
   run at the typical corner. On the paths from the top's broadcast registers
-  into the partitions, the partition's views read +0.178 ns of hold at the
-  fast corner and flat timing +0.114 ns. The top's sign-off rests on the
+  into the partitions, the partition's views read +0.192 ns of hold at the
+  fast corner and flat timing +0.148 ns. The top's sign-off rests on the
   views, and the top's implementation asks 0.15 ns of hold margin at these
   pins to cover the difference.
 * The partition's Liberty views give each input's setup and hold and the
@@ -505,7 +506,7 @@ checked, or still fail.
   times 1.12 and 0.88, so the corner extractions are estimates.
 * The kit has no SRAM Liberty at -40 C, so the fast corner takes the SRAMs'
   view at -55 C.
-* Power (top 202.1 mW, partition 46.3 mW) and IR drop were computed at the
+* Power (top 202.6 mW, partition 46.4 mW) and IR drop were computed at the
   typical corner only, with activity from a simulation without cell delays,
   which leaves out glitch power. The IR figures are static. No dynamic drop
   was analysed.
@@ -517,16 +518,17 @@ checked, or still fail.
 * The four-state reset check runs on the two netlists only, since Icarus does
   not accept the RTL of the partition's P6 sums. It passes on both.
 * The stricter antenna deck, in which only a diode on the net itself
-  protects a gate, fails at both levels. Four gates at two places inside the
-  partition's 256x64 pre-compensation table (``u_tables.u_precomp.u_macro``)
-  reach a Metal4 ratio of 243.6 and 249.3, more than 10% over the kit's
-  limit of 200. Two gates inside the 256x32 table reach 200.1. These gates
-  are the macros' own transistors, which the deck sees in the kit's layout
-  of the macro. The top's run reports the same gates in the partition's
-  layout and none of its own. Sign-off's antenna check passes both levels. At the top it does not
-  see the partitions' input gates, because the partition's LEF abstract gives
-  no gate area, so the top has a diode at each partition input and beside
-  each gate that a partition drives.
+  protects a gate, passes at both levels. It reports no gate over the kit's
+  limit of 200, either in the partition or in the top. In the final run of
+  release 1.0 (commit 3a1cfc5) it failed on two nets into the partition's
+  256x64 table, whose gates inside the macro reached Metal4 ratios of 249.3
+  and 243.6. The diodes beside the table inputs were the fix. The partition
+  now places one beside each table input that a cell drives, before global
+  routing (118 diodes, of 163 in its final layout). Sign-off's antenna check
+  passes both levels as well. At the top it does not see the partitions'
+  input gates, because the partition's LEF abstract gives no gate area, so
+  the top has a diode at each partition input and beside each gate that a
+  partition drives.
 * Sign-off's DRC did not check metal density. DRC and LVS take the kit's
   SRAM macros as black boxes, and at the top also the partitions, which
   pass in their own run.

@@ -38,8 +38,8 @@ The statement of work estimates 17,000 instances for a partition and 12,000
 for the top's own logic, 80,000 in all. The design holds every function that
 the specification asks for, and no logic is added or left out to reach a
 count, so the planned sizes are those of the design as built. The table gives
-them for the final run of release 1.0 (run record "Release 1.0", commit
-3a1cfc5). The synthesised cells come from each level's synthesis report, and
+them for the final run of release 1.1 (run record "Release 1.1", commit
+5da16b9). The synthesised cells come from each level's synthesis report, and
 the final counts were read with OpenROAD from each level's ``6_final.odb``.
 
 ================================= ========= =============== =======
@@ -47,24 +47,25 @@ Figure                            Top's own Partition, each Total
 ================================= ========= =============== =======
 Estimate in the statement of work 12,000    17,000          80,000
 Synthesised cells                 5,723     12,876          57,227
-Standard cells, final             10,586    17,785          81,726
-Antenna diodes, final             1,251     87              1,599
-Fill cells, final                 29,655    28,616          144,119
+Standard cells, final             10,822    17,791          81,986
+Antenna diodes, final             1,251     163             1,903
+Fill cells, final                 29,217    28,595          143,597
 SRAM macros                       3         2               11
-All instances, final              41,495    46,490          227,455
+All instances, final              41,293    46,551          227,497
 ================================= ========= =============== =======
 
 The total is the top's own count plus four partitions. The top's database
-holds 41,499 instances, of which four are the partitions. Standard cells are
+holds 41,297 instances, of which four are the partitions. Standard cells are
 the cells of LEF class CORE, which are logic, flops, clock gates, tie cells
 and every buffer. Fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, class
 CORE SPACER) are left out of that count because they are physical only and
 fill whatever row space the cells leave. Antenna diodes (``sg13g2_antennanp``,
 class CORE ANTENNACELL) are counted apart because they have no logic function
 and their number follows the routing. The kit has no tap cell and the flow
-places no decap cells, so neither appears. The design therefore holds 81,726
+places no decap cells, so neither appears. The design therefore holds 81,986
 placed standard cells and 11 SRAM macros against the estimate of 80,000, or
-83,325 cells with the diodes. The first release build, made in steps, held
+83,889 cells with the diodes. Release 1.0 held 81,726 and 83,325, before the
+partition got a diode beside each table input. The first release build, made in steps, held
 81,563 standard cells from a partition netlist of 12,999 cells, before
 synthesis was made repeatable (run record "Synthesis repeatability").
 
@@ -285,10 +286,12 @@ broadcast registers and the P0 registers do not sit on one tree, though. The
 partitions hang on their own branch of the top's clock, which is balanced so
 that the mean arrival at a partition's registers meets the mean of the top's
 registers at the fast corner, where hold across the boundary binds. The two
-trees scale differently between corners (the top's tree is deeper), so at
-the slow corner the partitions' registers are clocked 0.07 to 0.09 ns before
-the top's, and at the fast corner 0.006 to 0.025 ns before (final run of
-release 1.0). A partition's view gives scalar arcs, so it leaves out the
+trees scale differently between corners (the top's tree is deeper) and the
+four branches differ in length. In the final run of release 1.1 the
+partitions' registers are clocked from 0.124 ns before to 0.019 ns after the
+top's at the slow corner, and from 0.038 ns before to 0.012 ns after at the
+fast corner (the top's tree report at the clock-tree stage, ``u_channel2``
+latest). A partition's view gives scalar arcs, so it leaves out the
 5% derate on the partition's own tree and any slew at its clock pin. The
 top's implementation constraints therefore ask hold repair for 0.15 ns beyond
 the 50 ps uncertainty at every partition input and at the registers that

@@ -79,3 +79,42 @@ tables' input pins, placed before global routing as the top places one
 beside each partition input, which needs a new run of the partition and the
 top. The two nets were not traced to their pins by name, since the deck
 reports gate shapes inside the macro. The check stands in the pending list.
+
+Diodes beside the tables' inputs
+--------------------------------
+
+The cause is the one the top met at the partitions' edges: a table's LEF
+view carries no antenna area that the router's check can weigh, and both the
+router and sign-off count the driver that the net reaches on a higher metal.
+Commit 78b5177 gives the partition a ``global_route.tcl`` of its own, which
+puts an ``sg13g2_antennanp`` beside each table input that a cell of the
+partition drives, in the first free site outside the table's 6 um halo and
+level with the pin, before global routing. The halo moved from the
+floorplan script to ``setup.tcl`` so that both scripts read one value.
+Inputs held by a tie cell run a few microns on low metal and get no diode,
+nor do the tables' clock pins, where the tree ends on a short wire. The
+stage stops with an error if no diode is placed.
+
+======================== ======== ======== ===========
+Table inputs             Diodes   Tied     Clock pins
+======================== ======== ======== ===========
+both tables, partition   118      316      2
+======================== ======== ======== ===========
+
+Final run of release 1.1
+------------------------
+
+``make signoff`` at commit 5da16b9 rebuilt both levels with the table
+diodes and ran the check on their GDS:
+
+.. code-block:: text
+
+   antenna: edge_channel: 0 items, 0 gates over the kit's limit, 0 more than 10% over
+   antenna: PASS edge_channel
+   antenna: baobab_tg: 0 items, 0 gates over the kit's limit, 0 more than 10% over
+   antenna: PASS baobab_tg
+
+No gate of either level is over the kit's limit, so the two nets of release
+1.0 and the 200.1 net into the 256x32 table are gone, and the top's GDS
+shows no item inside its partitions or of its own. Sign-off's antenna check
+passed both levels in the same run. The pending row is closed.

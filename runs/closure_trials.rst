@@ -17,12 +17,12 @@ worst path, ``u_expander.remaining[0]_reg`` to
 ``u_vector_fifo.counted[7]_reg``, gave the two figures in one session each,
 with only the cell Liberty changed:
 
-===================================================== ============
-Cell Liberty                                          Slack (ns)
-===================================================== ============
-kit's ``libs.ref`` (revision 0.1.4), read by the flow +0.207
+======================================================= ============
+Cell Liberty                                            Slack (ns)
+======================================================= ============
+kit's ``libs.ref`` (revision 0.1.4), read by the flow   +0.207
 flow platform's copy (revision 0.1.3), read by sign-off +0.450
-===================================================== ============
+======================================================= ============
 
 The flow and every own check now read the platform's copy, the files that
 sign-off reads. The SRAMs stay on ``libs.ref``, whose 256x64 view differs

@@ -163,3 +163,44 @@ are paths inside a partition, equal to the partition's sign-off (+0.018 ns
 and +0.027 ns). The top's tree clocks the partitions' registers 0.006 to
 0.025 ns before its own at the fast corner and 0.07 to 0.09 ns before at the
 slow corner (``build/baobab_tg/reports/4_cts_balance.txt``).
+
+Final run of release 1.1
+------------------------
+
+``make signoff`` at commit 5da16b9, with the partition rebuilt with its
+table diodes:
+
+.. code-block:: text
+
+   flat_timing: views func slow boundary into_partitions hold_slack_ns 0.711 (g_broadcast[2].u_broadcast.table_data[52]_reg/Q to u_channel2/table_data[52])
+   flat_timing: views func slow boundary from_status hold_slack_ns 0.546 (u_channel0/status_collision to g_broadcast[0].u_broadcast.collision_reg/D)
+   flat_timing: views func fast boundary into_partitions hold_slack_ns 0.192 (g_broadcast[2].u_broadcast.ctrl_start_offset[3]_reg/Q to u_channel2/ctrl_start_offset[3])
+   flat_timing: views func fast boundary from_status hold_slack_ns 0.248 (u_channel1/status_collision to g_broadcast[1].u_broadcast.collision_reg/D)
+   flat_timing: func slow boundary into_partitions hold_slack_ns 0.582 (g_broadcast[2].u_broadcast.ssc_offset[8]_reg/Q to u_channel2/ssc_p0[8]_reg/D)
+   flat_timing: func slow boundary from_status hold_slack_ns 0.624 (u_channel0/u_output.status_collision_reg/Q to g_broadcast[0].u_broadcast.collision_reg/D)
+   flat_timing: func slow setup 0.059 ns hold 0.174 ns
+   flat_timing: func fast boundary into_partitions hold_slack_ns 0.148 (g_broadcast[2].u_broadcast.ctrl_start_offset[3]_reg/Q to u_channel2/start_offset_p0[3]_reg/D)
+   flat_timing: func fast boundary from_status hold_slack_ns 0.265 (u_channel1/u_output.status_collision_reg/Q to g_broadcast[1].u_broadcast.collision_reg/D)
+   flat_timing: func fast setup 2.803 ns hold 0.030 ns
+   flat_timing: shift slow setup 2.580 ns hold 0.174 ns
+   flat_timing: shift fast setup 5.677 ns hold 0.030 ns
+   flat_timing: PASS
+
+================================= ============= ============= =============
+Boundary hold, fast corner (ns)   Views         Flat          Views - flat
+================================= ============= ============= =============
+Into the partitions, release 1.0  +0.178        +0.114        +0.064
+Into the partitions, release 1.1  +0.192        +0.148        +0.044
+From ``status_*``, release 1.0    +0.251        +0.267        -0.016
+From ``status_*``, release 1.1    +0.248        +0.265        -0.017
+================================= ============= ============= =============
+
+The views read the boundary's fast-corner hold 0.044 ns better than flat
+timing into the partitions, inside the 0.15 ns that the top's hold repair
+keeps, and the worst boundary path is now into ``u_channel2``, whose
+registers the top's tree clocks 0.012 ns after its own at the fast corner
+and the others 0.028 to 0.038 ns before (``build/baobab_tg/reports/4_cts_balance.txt``).
+The worst flat setup equals the partition's sign-off (+0.059 ns), and the
+worst flat hold (+0.030 ns) lies within 1 ps of both levels' sign-off
+(+0.031 and +0.030 ns). The run also reported 32 drivers without
+parasitics, none of which has a load.

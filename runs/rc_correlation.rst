@@ -459,3 +459,40 @@ to the centre of its routing cell is estimated at Metal2's mean capacitance;
 the estimate there is up to 0.34 ns pessimistic. A finer model of the pin
 wires, which the global router's cell size fixes, is the remaining cause.
 The row stands in the pending list.
+
+Final run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit 5da16b9 ran the check on its own routed
+partition, which now has a diode beside each table input, with the same
+layer RC:
+
+.. code-block:: text
+
+   layer     detailed_um  estimate_um      pins_um   flow_fF/um extract_fF/um      flow_pF   extract_pF     diff
+   Metal1        17272.7      27007.2       6861.9      0.07620      0.13807        2.581        2.385    +8.2% FAIL
+   Metal2       329980.0     304725.6     238021.8      0.10603      0.17754       57.545       58.584    -1.8% pass
+   Metal3       412825.5     395496.0        720.6      0.20705      0.20112       82.037       83.027    -1.2% pass
+   Metal4       389040.3     386776.8       1803.4      0.20216      0.20228       78.555       78.695    -0.2% pass
+   Metal5       155223.1     156758.4        494.2      0.17022      0.17237       26.768       26.756    +0.0% pass
+   rc_correlation: total wire capacitance 249.446 pF extracted, 247.485 pF estimated on the global routes (-0.8%)
+   endpoint                                         estimate_ns extract_ns    diff_ns
+   u_crossbar.collision_p7_reg/D                         0.667      0.206     -0.461
+   u_phase.position_p6[20]_reg/D                         0.620      0.355     -0.265
+   u_phase.position_p6[23]_reg/D                         0.476      0.240     -0.236
+   u_phase.fine_p6[34]_reg/D                             1.146      0.914     -0.232
+   u_phase.position_p6[24]_reg/D                         0.318      0.098     -0.220
+   rc_correlation: 211 endpoints compared, worst slack 0.172 ns estimated and 0.059 ns extracted, difference from -0.461 to +0.202 ns, 4 beyond 0.225 ns
+   rc_correlation: FAIL (5 misses)
+
+The third attempt misses again. Four endpoints lie beyond 225 ps, against
+16 in release 1.0, and Metal2 to Metal5 and the total stay within 1.8%.
+Metal1 reads 8.2% high. The ratio of its detailed length to the estimator's
+wires and pins is 0.510, as in release 1.0's run (0.512), while the layer RC
+carries the first release build's 0.550, and the extracted capacitance per
+micron fell 1.4% against release 1.0. The layer RC was not calibrated again
+on this run. The worst endpoint, the crossbar's collision register, and the
+phase positions at P6 read up to 0.46 ns pessimistic on short nets, the
+cause named above: each pin's wire to its routing cell is estimated at
+Metal2's mean capacitance. The row stays in the pending list with this
+run's figure.

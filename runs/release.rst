@@ -1,3 +1,195 @@
+Release 1.1
+===========
+
+Release 1.1 rests on one ``make signoff`` from a clean clone of commit
+5da16b9, with ``build/`` empty, started at 09:38 and ended at 14:17 (UTC) on
+this machine's 15 cores, four threads a stage. The only change to the build
+since release 1.0 is commit 78b5177, which puts a diode beside each table
+input of the partition before global routing; 5da16b9 adds a paragraph to
+the flow notes. The run rebuilt both levels to GDS, wrote the partition's
+views, ran ``signoff run`` at both levels with ``--record`` and then every
+own check and ``make handoff``. This record is the final run of release 1.1.
+Commits after 5da16b9 change only documents, records and the pending list.
+
+The machine was a new one of the same kind (2.0 GHz cores), on which the
+partition's build to GDS took 2 hours 6 minutes, about twice as long as in
+release 1.0's run, and the whole run 4 hours 39 minutes against 2 hours
+6 minutes. Synthesis
+gave the same partition netlist as every run since it was made repeatable
+(12,876 cells, MD5 94113ac8).
+
+What ran
+--------
+
+.. code-block:: text
+
+   === partition to GDS: pass
+   === partition views: pass
+   === top to GDS: pass
+   SIGNOFF PASS edge_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   === sign-off edge_channel: pass
+   SIGNOFF PASS baobab_tg: 30 passed; not applicable: frozen, rebuilt, faults, record
+   === sign-off baobab_tg: pass
+   xcheck: PASS (netlists only, RTL not simulated for 2 of 2 benches)
+   === four-state check: pass
+   scan_shift: PASS (4 chains, 2628 flops, 723 cycles, 1035429 flop checks)
+   === scan shift, partition: pass
+   scan_shift: PASS (20 chains, 12966 flops, 854 cycles, 6675007 flop checks)
+   === scan shift, top: pass
+   flat_timing: PASS
+   === flat timing: pass
+   rc_correlation: FAIL (5 misses)
+   === RC correlation: FAIL
+   === stage margins, partition: pass
+   === stage margins, top: pass
+   === utilisation, partition: pass
+   === utilisation and channels, top: pass
+   strip_ir: PASS
+   === port-buffer strip IR: pass
+   antenna: PASS edge_channel
+   === antennas, strict deck, partition: pass
+   antenna: PASS baobab_tg
+   === antennas, strict deck, top: pass
+   handoff: build/handoff/edge_channel/manifest.tsv, 11 views from commit 5da16b947a9fa0f01509f07c9fd03474a2d5d11b (dirty, 2 changed or untracked files: runs/signoff.csv signoff.log)
+   handoff: build/handoff/baobab_tg/manifest.tsv, 11 views from commit 5da16b947a9fa0f01509f07c9fd03474a2d5d11b (dirty, 2 changed or untracked files: runs/signoff.csv signoff.log)
+   === hand-off views: pass
+   make signoff: 1 steps failed
+
+The one failed step is RC correlation, an own check. Both sign-off runs
+recorded their figures in ``runs/signoff.csv``, which is the only tracked
+file that the run changed; the hand-off manifests name the tree dirty for
+that file and the run's own log.
+
+Both levels
+-----------
+
+The final run of release 1.0 (commit 3a1cfc5) is the "before" column.
+
+================================ ================ ================ ================ ================
+Figure                           edge_channel     edge_channel     baobab_tg        baobab_tg
+                                 release 1.0      release 1.1      release 1.0      release 1.1
+================================ ================ ================ ================ ================
+Verdict                          PASS (29)        PASS (29)        PASS (30)        PASS (30)
+Setup slack, every corner (ns)   +0.018           +0.059           +0.101           +0.081
+Hold slack, every corner (ns)    +0.027           +0.031           +0.030           +0.030
+Flow's last setup / hold (ns)    +0.018 / +0.027  +0.059 / +0.031  +0.101 / +0.030  +0.081 / +0.030
+Synthesised cells                12,876           12,876           5,723            5,723
+Standard cells, final            17,785           17,791           10,586           10,822
+Antenna diodes, final            87               163              1,251            1,251
+Cell area (um2)                  378,516          379,157          281,016          283,623
+Die area (um2)                   844,959          844,959          4,545,000        4,545,000
+Wire length (um)                 1,301,240        1,304,430        1,061,810        1,072,110
+Power (mW)                       46.3             46.4             202.1            202.6
+Timed endpoints                  11,574           11,573           14,709           14,709
+================================ ================ ================ ================ ================
+
+The flow's last report equals sign-off's setup and hold at both levels in
+function mode, where both bind; in shift mode the flow reads +0.985 ns
+(partition) and +2.580 ns (top) of setup. Of the partition's 163 diodes,
+118 stand beside the tables' inputs and 45 come from the router's antenna
+repair, which added 87 in release 1.0. The partition needed two ECO rounds and the top three, each round ending
+with no routing violation. The top's tree came out deeper than in release 1.0:
+sign-off's mean ``clk`` arrival at the top's registers is 3.139 ns at the
+slow corner against 2.820 ns, and the ports' registers lie within 0.171 ns
+of it against 0.132 ns. Sign-off's clocks and port budgets pass, and the
+integration notes give the new arrival that the chip must balance against.
+The cause was not traced.
+
+Worst paths and congestion
+--------------------------
+
+Sign-off's worst paths in function mode, setup at slow_1p08V_125C and hold
+at fast_1p32V_m40C, and the global router's final congestion report (no
+overflow on any layer at either level):
+
+.. code-block:: text
+
+   edge_channel setup +0.059  u_phase.phase[5]_reg -> u_phase.position_p6[33]_reg
+   edge_channel hold  +0.031  u_tables.staged_data[42]_reg -> u_tables.u_precomp.u_macro
+   baobab_tg    setup +0.081  u_registers.ssc_step[0]_reg -> u_ssc.offset[4]_reg
+   baobab_tg    hold  +0.030  u_vector_fifo.counted[1]_reg -> u_vector_fifo.g_prefetch[1].data[42]_reg
+
+   edge_channel  Metal1 18.73%  Metal2 63.04%  Metal3 50.25%  Metal4 49.76%  Metal5 14.35%  total 37.89%, overflow 0
+   baobab_tg     Metal1 13.61%  Metal2 23.13%  Metal3 36.57%  Metal4  5.94%  Metal5 21.48%  total 20.16%, overflow 0
+
+The partition's worst setup is the phase loop into P6, as in every run
+since the release build, and its worst hold is a table input, which the
+ECO rounds hold at the 0.03 ns margin.
+
+Layout
+------
+
+.. image:: edge_channel_route6.png
+   :width: 300
+
+.. image:: top_route4.png
+   :width: 600
+
+The partition and the top after their final stage, with the top supply
+layers hidden; ``top_overview.png`` is the README's picture of the same top.
+Utilisation of the partition's core is 63.4% after routing (55.8% at the
+floorplan), the top's 88.1% with its macros.
+
+Own checks
+----------
+
+=============================== =============================================== =======
+Check                           Final run                                       Verdict
+=============================== =============================================== =======
+Four-state                      both netlists, every control output known       pass
+Scan shift, partition           4 chains, 2,628 flops                           pass
+Scan shift, top                 20 chains, 12,966 flops                         pass
+Flat timing                     setup +0.059 ns (slow), hold +0.030 ns (fast)   pass
+Boundary hold, flat / views     into partitions +0.148 / +0.192 ns (fast);      pass
+                                from status +0.265 / +0.248 ns (fast)
+RC correlation                  Metal1 +8.2%, others within 1.8%; 4 of 211      FAIL
+                                endpoints beyond 225 ps
+Stage margins, partition        5,781 of 5,787 met 0.30 ns at placement, none   pass
+                                fails at sign-off
+Stage margins, top              7,354 of 7,354 met 0.30 ns, none fails          pass
+Utilisation, partition          cell density 0.557 outside the tables           pass
+Utilisation and channels, top   partitions 30 um up, four rows, 29.76 um        pass
+                                channels
+Port-buffer strip IR            0.040 mV VDD, 0.036 mV VSS (share 1.5%)         pass
+Antennas, strict deck           0 items at either level                         pass
+=============================== =============================================== =======
+
+Flat timing's worst setup at the slow corner is the partition's own, as at
+its sign-off. The boundary paths and the clock balance are in the flat
+timing record.
+
+What failed
+-----------
+
+RC correlation missed on its third attempt (run record "RC correlation on
+the routed partition"). Four endpoints lie beyond 225 ps, against 16 in
+release 1.0, but Metal1's estimate came out 8.2% high, against 6.3%. Its
+layer RC still carries the first release build's ratio of detailed to
+estimated length, 0.550, where this run has 0.510, and the short nets of the
+phase loop and the crossbar read heavy because each pin's wire to its
+routing cell is estimated at Metal2's mean capacitance. It stands in
+``signoff/pending`` with this run's figure.
+
+The stricter antenna deck passes at both levels, with the diodes beside the
+tables' inputs (run record "Antennas by the stricter deck"), and its pending
+row is closed.
+
+Release sign-off
+----------------
+
+``signoff run --release`` ran on both levels of this build, in folders of
+their own:
+
+.. code-block:: text
+
+   SIGNOFF PASS edge_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS baobab_tg: 31 passed; not applicable: frozen, rebuilt, faults
+
+With ``--release`` the record is compared as well, against the figures that
+the final run wrote (``runs/signoff.csv``), and both levels pass every
+release bar. The open item is one of the project's own checks, which
+sign-off does not judge.
+
 Release 1.0
 ===========
 
@@ -61,7 +253,7 @@ Figure                           edge_channel     edge_channel     baobab_tg    
 Verdict                          PASS (29)        PASS (29)        PASS (30)        PASS (30)
 Setup slack, every corner (ns)   +0.055           +0.018           +0.515           +0.101
 Hold slack, every corner (ns)    +0.040           +0.027           +0.056           +0.030
-Flow's last setup / hold (ns)    not comparable   +0.018 / +0.027  -0.546 / -      +0.101 / +0.030
+Flow's last setup / hold (ns)    not comparable   +0.018 / +0.027  -0.546 / -       +0.101 / +0.030
 Synthesised cells                12,999           12,876           5,723            5,723
 Cell area (um2)                  377,158          378,516          273,479          281,016
 Die area (um2)                   844,959          844,959          4,545,000        4,545,000

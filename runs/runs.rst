@@ -6,27 +6,29 @@ with 5% derates and 225 ps of setup uncertainty; hold at fast_1p32V_m40C.
 Before the clock tree both are with ideal clocks and placement parasitics, so
 they are estimates. A dash means the run did not reach that figure.
 
-===================== =============== ======== ======== ========= ========= ===== ========== =======================
-Run                   Stage reached   WNS (ns) TNS (ns) Hold (ns) Overflow  DRC   Area (um2) Record
-===================== =============== ======== ======== ========= ========= ===== ========== =======================
-B2 pin-access trial   detailed route  -        -        -         0         0     -          b2_pin_access_trial.rst
-first synthesis       synthesis       -        -        -         -         -     277,661    first_synthesis.rst
-partition placement 1 placement       -0.180   -0.522   -         -         -     347,521    edge_channel_place.rst
-partition placement 2 placement       +0.230   0.000    -         -         -     357,141    edge_channel_place.rst
-top placement         placement       +0.367   0.000    -         0 (trial) -     213,228    top_place.rst
-partition route 1     final           -1.204   -        +0.053    2         0 (1) -          edge_channel_route.rst
-partition route 2     final, sign-off -1.053   -32.42   -0.008    46        0     380,200    edge_channel_route.rst
-partition route 3     final, sign-off -0.608   -3.727   +0.019    0         0     385,230    edge_channel_route.rst
-top route             final, timing   +0.617   0.000    +0.013    0         0     265,514    top_route.rst
-density 0.75          final, timing   -0.415   -        -0.046    0         0     379,741    edge_channel_route.rst
-density 0.85          final, timing   -0.138   -        -0.014    0         0     376,129    edge_channel_route.rst
-partition route 4     sign-off PASS   +0.055   0.000    +0.040    0         0     377,158    edge_channel_route.rst
-top route 2           sign-off PASS   +0.515   0.000    +0.056    0         0     273,479    top_route.rst
-top trial             sign-off timing +0.450   0.000    +0.063    0         -     -          closure_trials.rst
-partition trial       sign-off FAIL   -0.011   -0.011   +0.025    0         0     378,050    closure_trials.rst
-partition, release 1  sign-off PASS   +0.018   0.000    +0.027    0         0     378,516    release.rst
-top, release 1        sign-off PASS   +0.101   0.000    +0.030    0         0     281,016    release.rst
-===================== =============== ======== ======== ========= ========= ===== ========== =======================
+======================= =============== ======== ======== ========= ========= ===== ========== =======================
+Run                     Stage reached   WNS (ns) TNS (ns) Hold (ns) Overflow  DRC   Area (um2) Record
+======================= =============== ======== ======== ========= ========= ===== ========== =======================
+B2 pin-access trial     detailed route  -        -        -         0         0     -          b2_pin_access_trial.rst
+first synthesis         synthesis       -        -        -         -         -     277,661    first_synthesis.rst
+partition placement 1   placement       -0.180   -0.522   -         -         -     347,521    edge_channel_place.rst
+partition placement 2   placement       +0.230   0.000    -         -         -     357,141    edge_channel_place.rst
+top placement           placement       +0.367   0.000    -         0 (trial) -     213,228    top_place.rst
+partition route 1       final           -1.204   -        +0.053    2         0 (1) -          edge_channel_route.rst
+partition route 2       final, sign-off -1.053   -32.42   -0.008    46        0     380,200    edge_channel_route.rst
+partition route 3       final, sign-off -0.608   -3.727   +0.019    0         0     385,230    edge_channel_route.rst
+top route               final, timing   +0.617   0.000    +0.013    0         0     265,514    top_route.rst
+density 0.75            final, timing   -0.415   -        -0.046    0         0     379,741    edge_channel_route.rst
+density 0.85            final, timing   -0.138   -        -0.014    0         0     376,129    edge_channel_route.rst
+partition route 4       sign-off PASS   +0.055   0.000    +0.040    0         0     377,158    edge_channel_route.rst
+top route 2             sign-off PASS   +0.515   0.000    +0.056    0         0     273,479    top_route.rst
+top trial               sign-off timing +0.450   0.000    +0.063    0         -     -          closure_trials.rst
+partition trial         sign-off FAIL   -0.011   -0.011   +0.025    0         0     378,050    closure_trials.rst
+partition, release 1    sign-off PASS   +0.018   0.000    +0.027    0         0     378,516    release.rst
+top, release 1          sign-off PASS   +0.101   0.000    +0.030    0         0     281,016    release.rst
+partition, release 1.1  sign-off PASS   +0.059   0.000    +0.031    0         0     379,157    release.rst
+top, release 1.1        sign-off PASS   +0.081   0.000    +0.030    0         0     283,623    release.rst
+======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
 on its GDS. Route 2's figures are sign-off's (extracted, slow corner for
@@ -46,4 +48,6 @@ The top trial rebuilt the top from its clock tree on the release build's
 partition, and was judged by sign-off's timing groups only. The partition
 trial ended after one ECO round. Partition and top "release 1" are the final
 run of release 1.0, one ``make signoff`` from a clean clone of commit 3a1cfc5
-(``runs/release.rst``).
+(``runs/release.rst``). Partition and top "release 1.1" are the final run of
+release 1.1, one ``make signoff`` from a clean clone of commit 5da16b9, with a
+diode beside each of the partition's table inputs (same record).

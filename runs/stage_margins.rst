@@ -244,3 +244,27 @@ on the first release build, is now timed at placement with its clock 1.5 ns
 early, so its placement figure is no longer optimistic by the gated tree's
 depth. No endpoint of either level that met its placement margin fails at
 sign-off.
+
+Final run of release 1.1
+------------------------
+
+``make signoff`` at commit 5da16b9 ran the check at both levels:
+
+.. code-block:: text
+
+   stage  margin_ns endpoints met_margin   failing   missing worst_final_ns needed_ns
+   place      0.300      5787      5781         0         0          0.059 any
+   cts        0.150      5787      5787         0         0          0.059 any
+   route      0.200      5787      5770         0         0           0.09 any
+   stage_margins: PASS
+   stage  margin_ns endpoints met_margin   failing   missing worst_final_ns needed_ns
+   place      0.300      7354      7354         0         0          0.081 any
+   cts        0.150      7354      7354         0         0          0.081 any
+   route      0.050      7354      7354         0         0          0.081 any
+   stage_margins: PASS
+
+The first table is the partition, the second the top. No endpoint of either
+level that met its placement margin fails at sign-off. After detailed
+routing 17 of the partition's endpoints were short of the 0.20 ns route
+margin (worst -0.097 ns, before the ECO rounds), and every endpoint passes
+at sign-off (worst +0.059 ns).

@@ -12,55 +12,51 @@ into transition, level, drive enable and 7-bit fine delay for its serializer.
 
 ![The top: four partitions (blue), three FIFO SRAMs (magenta) and the top's own cells (yellow)](runs/top_overview.png)
 
-**Status: release 1.0, both levels signed off.** One `make signoff` from a
-clean clone of commit 3a1cfc5 rebuilt both levels to GDS and ended
+**Status: release 1.1, both levels signed off.** One `make signoff` from a
+clean clone of commit 5da16b9 rebuilt both levels to GDS and ended
 `SIGNOFF PASS edge_channel` (29 checks) and `SIGNOFF PASS baobab_tg` (30
-checks), with both die-area goals met. Flat timing, stage margins,
-utilisation and channels, scan shift, the four-state check and the
-port-buffer strip's IR drop pass on it. Two of the project's own checks fail
-and stand in `signoff/pending`: RC correlation (third attempt, Metal1 +6.3%
-and 16 of 210 endpoints beyond 225 ps) and the stricter antenna deck (two
-nets into a partition table's pins at ratios of 249 and 244). The RTL is
-frozen at commit 2d7aff9.
+checks), with both die-area goals met. Flat timing, stage margins, utilisation and
+channels, scan shift, the four-state check, the port-buffer strip's IR drop
+and the stricter antenna deck pass on it. One of the project's own checks
+fails and stands in `signoff/pending`: RC correlation (third attempt,
+Metal1 +8.2% and 4 of 211 endpoints beyond 225 ps). The RTL is frozen at
+commit 2d7aff9.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3a1cfc5, and its figures come from the final run
+Release 1.1 is commit 5da16b9, and its figures come from the final run
 recorded in [the release record](runs/release.rst): one `make signoff` from a
-clean clone of that commit with `build/` empty. Commits after it change only
-documents, records and the pending list. `signoff run --release` on both
-levels of that build: `SIGNOFF PASS edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31 passed`.
+clean clone of that commit with `build/` empty. Against release 1.0 it adds a
+diode beside each input of the partition's tables that a cell drives, which
+clears the two nets that the stricter antenna deck found. Commits after
+5da16b9 change only documents, records and the pending list. `signoff run
+--release` on both levels of that build: `SIGNOFF PASS edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31 passed`.
 
-Still open, each with its figure in `signoff/pending`:
+Still open, with its figure in `signoff/pending`:
 
 * RC correlation on the routed partition, third attempt: every layer but
-  Metal1 within 2.2% (Metal1 +6.3%), and 16 of the 210 worst endpoints
-  differ from extraction by more than 225 ps (-0.339 to +0.246 ns)
+  Metal1 within 1.8% (Metal1 +8.2%), and 4 of the 211 worst endpoints
+  differ from extraction by more than 225 ps (-0.461 to +0.202 ns)
   ([RC correlation](runs/rc_correlation.rst)).
-* Antennas by the stricter deck: two nets into input pins of the partition's
-  256x64 table at cumulative ratios of 249.3 and 243.6 (200 is the limit,
-  220 is tolerated), which the router and sign-off pass
-  ([antennas](runs/antenna_strict.rst)). The top's GDS shows the
-  same two nets inside its partitions and none of its own.
 
 ## Sizes
 
 The statement of work estimated 17,000 instances a partition and 12,000 for
-the top's own logic, 80,000 in all. The final run of release 1.0 holds
-81,726 placed standard cells and 11 SRAM macros (83,325 cells with the
+the top's own logic, 80,000 in all. The final run of release 1.1 holds
+81,986 placed standard cells and 11 SRAM macros (83,889 cells with the
 antenna diodes, fill left out). The plan's section on levels and sizes gives
 the reasons for the difference.
 
 | Level | Synthesised cells | Standard cells, final | Antenna diodes | SRAM macros |
 |---|---|---|---|---|
-| `edge_channel`, each of four | 12,876 | 17,785 | 87 | 2 |
-| `baobab_tg`, its own | 5,723 | 10,586 | 1,251 | 3 |
-| Total | 57,227 | 81,726 | 1,599 | 11 |
+| `edge_channel`, each of four | 12,876 | 17,791 | 163 | 2 |
+| `baobab_tg`, its own | 5,723 | 10,822 | 1,251 | 3 |
+| Total | 57,227 | 81,986 | 1,903 | 11 |
 
 ## Targets and results
 
-Figures come from the final run of release 1.0, one `make signoff` from a
-clean clone of commit 3a1cfc5 ([release record](runs/release.rst)), unless
+Figures come from the final run of release 1.1, one `make signoff` from a
+clean clone of commit 5da16b9 ([release record](runs/release.rst)), unless
 the run column says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -72,19 +68,19 @@ the run column says otherwise.
 | Partition starting utilisation, outline | 56%, about 1.6:1 | 55.8%, 716.16 x 1,149.12 um core (1.60) | final run |
 | Die area, partition and top | at most 845,000 and 4,545,000 um2 | 844,959 and 4,545,000 um2 | sign-off `goals` |
 | Channels between partitions | at most 30 um | 29.76 um | own check, utilisation |
-| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.018 ns, hold +0.027 ns | sign-off `slack` |
-| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.101 ns, hold +0.030 ns | sign-off `slack` |
+| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.059 ns, hold +0.031 ns | sign-off `slack` |
+| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.081 ns, hold +0.030 ns | sign-off `slack` |
 | Electrical limits, both levels | none over | none over, every port buffered | sign-off `electrical` |
 | Static IR drop | 1.5% a level | passes at both levels, strip under the partitions 0.003% | sign-off `ir`, [strip record](runs/port_buffer_strip_ir.rst) |
 | DRC, LVS, equivalence, both levels | clean | clean | sign-off `drc`, `lvs`, `equiv` |
-| Flat timing across the levels | 0 ns or better | setup +0.018 ns, hold +0.027 ns | [flat timing](runs/flat_timing.rst) |
+| Flat timing across the levels | 0 ns or better | setup +0.059 ns, hold +0.030 ns | [flat timing](runs/flat_timing.rst) |
 | Flow's last figure against sign-off | within 50 ps | equal at both levels | [release record](runs/release.rst) |
-| RC correlation, partition | 5% per layer, 225 ps | Metal1 +6.3%, others within 2.2%; 16 of 210 endpoints over | [RC correlation](runs/rc_correlation.rst) |
+| RC correlation, partition | 5% per layer, 225 ps | Metal1 +8.2%, others within 1.8%; 4 of 211 endpoints over | [RC correlation](runs/rc_correlation.rst) |
 | Stage margins, both levels | none that met its placement margin fails | none fails | [stage margins](runs/stage_margins.rst) |
 | Scan shift | every chain | 4 partition chains and all 20 top chains pass | [scan shift](runs/scan_shift.rst) |
 | Control outputs known after reset | every one | pass on both netlists | [four-state check](runs/xcheck.rst) |
-| Antennas, stricter deck | ratio 220 at most | partition 249.3 (two nets), top none of its own | [antennas](runs/antenna_strict.rst) |
-| Placed instances | 80,000 estimate | 81,726 standard cells and 11 SRAMs | [sizes](#sizes) |
+| Antennas, stricter deck | ratio 220 at most | no gate over the limit at either level | [antennas](runs/antenna_strict.rst) |
+| Placed instances | 80,000 estimate | 81,986 standard cells and 11 SRAMs | [sizes](#sizes) |
 
 The FIFO passes one vector a cycle only while its SRAMs are empty (bypass).
 Three single-port 256x64 macros move 192 bits a cycle, so with a backlog and
@@ -94,14 +90,14 @@ states the full rule.
 
 ### Known weaknesses
 
-* Release 1.0 carries the two open items above.
+* Release 1.1 carries the open item above.
 * The four-state check does not simulate the RTL: Icarus rejects the P6
   sums' variable index into an array of sums since commit 2d7aff9, and the
   check runs on the two netlists only.
 * Sign-off times the top against the partition's Liberty views, which have
   scalar arcs. The top's implementation constraints keep 0.15 ns of extra
   hold margin at the partition boundary for that, and flat timing checks the
-  result (boundary hold +0.114 ns flat against +0.178 ns on the views at the
+  result (boundary hold +0.148 ns flat against +0.192 ns on the views at the
   fast corner).
 * The flow's figures before its last report time the scan controls at the
   function period, since the implementation constraints leave them free for
@@ -109,8 +105,10 @@ states the full rule.
   with sign-off.
 * The RC correlation's layer RC was calibrated on the first release build's
   database, and Metal1's estimate follows each run's global routes.
-* The table's input nets that the strict antenna deck flags are not seen by
-  the router's antenna repair or by sign-off's antenna check.
+* The router's antenna repair and sign-off's antenna check do not see the
+  nets into the partition's tables or across the partitions' edges, since
+  the macros' views carry no antenna areas. Diodes placed by script beside
+  those pins keep them clear, and only the stricter deck checks them.
 
 ## Layout of the repository
 
@@ -153,5 +151,7 @@ counts as signed off; the project writes no check of its own in its place.
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/`, with a manifest |
 | `make signoff` | every level to GDS, the sign-off command on both levels, every own check and the hand-off views |
 
-`make ci` takes about 8 minutes on this machine's 15 cores. `make signoff`
-from a clean checkout took 2 hours 6 minutes on four threads a stage.
+`make ci` takes 8 to 15 minutes on this machine's 15 cores. `make signoff`
+from a clean checkout took 4 hours 39 minutes on four threads a stage for
+release 1.1, on a machine of the same kind on which release 1.0's run had
+taken 2 hours 6 minutes.
