@@ -30,7 +30,9 @@ clean clone of that commit with `build/` empty. Against release 1.0 it adds a
 diode beside each input of the partition's tables that a cell drives, which
 clears the two nets that the stricter antenna deck found. Commits after
 5da16b9 change only documents, records and the pending list. `signoff run
---release` on both levels of that build: `SIGNOFF PASS edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31 passed`.
+--release` on both levels of that build: `SIGNOFF PASS edge_channel: 30
+passed` and `SIGNOFF PASS baobab_tg: 31 passed`. Release 1.0 (commit
+3a1cfc5) stays in the same record.
 
 Still open, with its figure in `signoff/pending`:
 
@@ -103,6 +105,11 @@ states the full rule.
   function period, since the implementation constraints leave them free for
   hold repair in both modes. Only the last report, per mode, is comparable
   with sign-off.
+* The top's clock tree came out deeper in release 1.1 than in release 1.0:
+  the mean `clk` arrival at its registers is 3.14 ns at the slow corner
+  against 2.82 ns, although only the partition's diodes changed between
+  the two. Sign-off's clocks and port budgets pass, and the cause was not
+  traced.
 * The RC correlation's layer RC was calibrated on the first release build's
   database, and Metal1's estimate follows each run's global routes.
 * The router's antenna repair and sign-off's antenna check do not see the
