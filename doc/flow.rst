@@ -131,10 +131,9 @@ File                 Read by                   Contents
 ==================== ========================= ============================================
 
 The floorplan and clock scripts are written for their block and find every
-object by query. The partition's outline follows from its synthesised cell
-area at the starting utilisation and aspect ratio of its setup file, while the
-top's outline is set in its setup file and grows only if the partition row or
-the band for the top's logic does not fit. Both blocks have a
+object by query. Both outlines are fixed figures in the setup files, frozen
+at RTL freeze, and the floorplan stops if the netlist no longer fits in them
+rather than moving the die. Both blocks have a
 ``global_route.tcl`` that puts antenna diodes beside pins of hard blocks
 whose views carry no antenna areas that the router weighs: the top's beside
 every partition input and every gate that a partition drives, the partition's

@@ -224,9 +224,9 @@ Floorplan
 ---------
 
 A partition is a rectangle of about 1.6:1, taller than wide, sized at RTL
-freeze for 56% utilisation (standard cells and macros over the core). With
-about 330,000 um2 of cells and 142,700 um2 of macros that is near 726 um by
-1,162 um. The 256x64 table stands along the west edge rotated R90, so that its
+freeze for 56% utilisation (standard cells and macros over the core), and
+its outline stays fixed from then on, so that a change of cell count moves no
+edge. The 256x64 table stands along the west edge rotated R90, so that its
 pins face east, and the 256x32 table along the east edge rotated R270, its
 pins facing west. Both are flush with the north edge. Input pins sit on the
 north edge between the two strips, and the 160 ``edge_*`` pins on the south
@@ -237,8 +237,33 @@ strips. The placer packs the logic at a target density of 0.85, not
 spread evenly over the core: spread evenly, a slot's fine registers drifted
 toward the edge pins and the P6 carry path crossed the partition twice.
 
-The top is about 3,030 um by 1,500 um. The four partitions stand in a row on
-the south edge, 30 um above it, with channels of at most 30 um between them.
+The frozen outline comes from the netlist at RTL freeze, which the final run
+of release 1.1 still synthesised (12,876 cells, run record "Release 1.1").
+At that run's floorplan its cells and the tables (142,669 um2, run record
+"First routed runs of edge_channel") filled 55.8% of the 822,954 um2 core
+(the run's sign-off figures), about 459,000 um2 in all. At 56% that calls
+for about 819,600 um2 of core. At 1.6:1 the width comes to 715.7 um, which
+rounds up to the 0.48 um track pitch as 716.16 um (1,492 tracks). The height
+of 1.6 times that width, 1,145.86 um, rounds up to the 3.78 um row as
+1,149.12 um (304 rows, 1.605:1). Margins of ten tracks (4.80 um) at either
+side and two rows (7.56 um) at the bottom and top make the die 725.76 um by
+1,164.24 um, the 844,959 um2 of the release record. The block's setup file
+states these figures and the floorplan takes them as given. It reports the
+netlist's cell and macro area with the utilisation they give in the frozen
+core, and stops with an error above 56% instead of growing the die. There is
+little room above that, because release 1.1 went from 55.8% at the floorplan
+to 63.4% after routing with no overflow, while the first routed runs ended
+at 63.8% and 64.0% and overflowed in global routing. The floorplan and scan
+target check holds the database's die and core to the frozen figures,
+exactly in database units.
+
+The top is 3,030 um by 1,500 um, fixed at RTL freeze like the partition. Its
+core is the 6,292 sites by 392 rows that fit inside margins of ten tracks and
+two rows. The floorplan stops with an error if the partition row is wider
+than the core, or if the top's own cells would fill more than 56% of the band
+between the partitions and the FIFO macros. The four partitions stand in a
+row on the south edge, 30 um above it, with channels of at most 30 um
+between them.
 The strip under them holds four rows of cells, where each ``chN_edge_*``
 output has its port buffer.
 The three FIFO macros stand along the north edge in R0, pins facing south,

@@ -14,6 +14,12 @@ if {![file exists $::env(DB)]} {
 }
 source flow/kit/kit.tcl
 source $::env(SETUP)
+foreach name {die_width die_height core_box core_utilisation} {
+  if {![info exists $name]} {
+    puts "check_targets: FAIL $::env(SETUP) sets no $name"
+    exit 1
+  }
+}
 read_db $::env(DB)
 
 set block [ord::get_db_block]
@@ -45,8 +51,7 @@ set core_ury [um [$core yMax]]
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 set die [$block getDieArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
+set die_top [um [$die yMax]]
 
 # Sort the instances
 set macros {}
@@ -78,9 +83,24 @@ foreach inst [$block getInsts] {
 
 # Settings of the flow
 result [expr {abs($core_utilisation - 0.56) < 1e-6}] "starting utilisation setting is $core_utilisation (target 0.56)"
-result [expr {abs($aspect_ratio - 1.6) < 1e-6}] "aspect ratio setting is $aspect_ratio (target 1.6)"
 
-# Outline and utilisation
+# Outline: the frozen figures of the setup file, exactly in database units
+proc box_text {box} {
+  return [join [lmap value $box {format %.3f [um $value]}] " "]
+}
+set frozen_die [list 0 0 [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+set frozen_core [lmap value $core_box {expr {round($value * $dbu)}}]
+set actual_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set actual_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set same_outline 1
+foreach frozen [concat $frozen_die $frozen_core] actual [concat $actual_die $actual_core] {
+  if {$frozen != $actual} {
+    set same_outline 0
+  }
+}
+result $same_outline "outline die ([box_text $actual_die]) core ([box_text $actual_core]) um, frozen die ([box_text $frozen_die]) core ([box_text $frozen_core]) um"
+
+# Core shape and utilisation
 set ratio [expr {$core_height / $core_width}]
 result [expr {abs($ratio - 1.6) <= 0.05}] [format "core %.1f x %.1f um, height over width %.3f (1.6 +- 0.05)" $core_width $core_height $ratio]
 set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -172,7 +192,7 @@ foreach bterm [$block getBTerms] {
       set slot $bit
     }
     lappend south_x [list $slot [um [expr {([$box xMin] + [$box xMax]) / 2}]] $name]
-  } elseif {$y < $die_height - 2.0} {
+  } elseif {$y < $die_top - 2.0} {
     lappend wrong_side $name
   }
 }

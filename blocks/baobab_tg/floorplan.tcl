@@ -6,9 +6,6 @@ set dbu [$db_block getDbUnitsPerMicron]
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
 proc microns {value} {
   global dbu
   return [expr {$value / double($dbu)}]
@@ -45,46 +42,55 @@ set fifo_width [microns [$fifo_master getWidth]]
 set fifo_height [microns [$fifo_master getHeight]]
 
 # Outline
-# The partition row sets the width. Channels stay on the track pitch, so that
-# every partition keeps its pins on the top's Metal4 tracks.
-set margin_x [expr {10 * $track_pitch_x}]
-set margin_y [expr {2 * $row_height}]
+# Channels stay on the track pitch, so that every partition keeps its pins on
+# the top's Metal4 tracks.
+lassign $core_box core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
 set channel [snap_down $partition_channel $track_pitch_x]
 set partition_count [llength $partitions]
 set row_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $channel}]
-set planned_width $die_width
-if {$row_width + 2 * $margin_x > $planned_width} {
-  set die_width [snap_up [expr {$row_width + 2 * $margin_x}] $track_pitch_x]
-  puts [format "floorplan: the partition row needs %.2f um, so the top widens from %.2f to %.2f um" \
-    [expr {$row_width + 2 * $margin_x}] $planned_width $die_width]
+if {$row_width > $core_width} {
+  error [format "floorplan: the partition row needs %.2f um, more than the frozen core's width of %.2f um" \
+    $row_width $core_width]
 }
 
-# The band between the partitions and the FIFO row must hold the top's own
-# logic at the utilisation of the partitions.
+# The top's own logic goes in the band between the partitions and the FIFO row.
 set logic_area 0.0
+set block_area 0.0
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+  } else {
+    set logic_area [expr {$logic_area + $area}]
   }
 }
-set band_min [snap_up [expr {$logic_area / 0.56 / ($die_width - 2 * $margin_x)}] $row_height]
-set planned_height $die_height
-set die_height [expr {max($planned_height, $partition_offset + $partition_height + $band_min + $fifo_height + $margin_y)}]
-if {$die_height > $planned_height} {
-  puts [format "floorplan: the band needs %.2f um, so the top grows from %.2f to %.2f um" \
-    $band_min $planned_height $die_height]
+set partition_top [expr {$partition_offset + $partition_height}]
+set fifo_y [snap_down [expr {$core_ury - $fifo_height}] $track_pitch_y]
+set band_height [expr {$fifo_y - $partition_top}]
+set band_fill [expr {$logic_area / ($core_width * $band_height)}]
+set utilisation [expr {($logic_area + $block_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, partitions and macros %.0f um2, utilisation %.3f, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $logic_area $block_area $utilisation $core_width $core_height $die_width $die_height]
+puts [format "floorplan: band %.2f um high, cells over the band %.3f" $band_height $band_fill]
+if {$band_fill > $band_utilisation} {
+  error [format "floorplan: cells %.0f um2 fill %.3f of the band of %.2f x %.2f um in the frozen core, over the limit of %.2f" \
+    $logic_area $band_fill $core_width $band_height $band_utilisation]
 }
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 source $flow_dir/kit/tracks.tcl
 
+# initialize_floorplan fits the core to whole sites and rows, so a frozen
+# core off that grid would come out smaller than stated.
 set core [$db_block getCoreArea]
-set core_llx [microns [$core xMin]]
-set core_lly [microns [$core yMin]]
-set core_urx [microns [$core xMax]]
-set core_ury [microns [$core yMax]]
+set actual_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [microns $value]}]
+set frozen_box [lmap value $core_box {format %.3f $value}]
+if {$actual_box ne $frozen_box} {
+  error "floorplan: core ($actual_box) um is not the frozen core ($frozen_box) um"
+}
 
 proc place_block {inst orient x y} {
   global dbu
@@ -104,7 +110,6 @@ foreach inst $partitions {
   place_block $inst R0 $x $partition_offset
   set x [expr {$x + $partition_width + $channel}]
 }
-set partition_top [expr {$partition_offset + $partition_height}]
 puts [format "floorplan: %d partitions %.2f x %.2f um, channels %.2f um, west and east margins %.2f and %.2f um" \
   $partition_count $partition_width $partition_height $channel $row_west \
   [expr {$die_width - $row_west - $row_width}]]
@@ -133,7 +138,6 @@ if {$signal_high > 0 && $signal_low > 0} {
 }
 set fifo_orient [expr {$signal_low > 0 ? "R0" : "MX"}]
 set fifo_count [llength $fifo_macros]
-set fifo_y [snap_down [expr {$core_ury - $fifo_height}] $track_pitch_y]
 set fifo_gap [expr {($core_urx - $core_llx - $fifo_count * $fifo_width) / ($fifo_count - 1)}]
 set gaps {}
 set index 0

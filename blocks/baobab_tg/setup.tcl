@@ -28,11 +28,16 @@ set scan_synchronisers {
 }
 
 # Floorplan
-# The planned outline. The floorplan widens it only if the partition row
-# with its channels does not fit, and heightens it only if the band between
-# the partitions and the FIFO row can't hold the top's logic.
+# The outline was fixed at RTL freeze. Its core is 6,292 sites by 392 rows,
+# the most that fit inside margins of ten tracks and two rows.
 set die_width 3030.0
 set die_height 1500.0
+set core_box {4.80 7.56 3024.96 1489.32}
+# The floorplan stops if the partition row does not fit the core, or if the
+# top's own cells would fill more of the band between the partitions and the
+# FIFO row than this. The partition routes at that starting utilisation, and
+# it stays under the top's placement density.
+set band_utilisation 0.56
 # The strip under the partitions holds four rows of port buffers for the
 # edge outputs, above the core margin and below the partitions' halo.
 set partition_offset 30.0

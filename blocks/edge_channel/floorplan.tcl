@@ -3,11 +3,7 @@
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
 
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
-# Outline from the cell area at the starting utilisation
+# Cell and macro area of the netlist in the frozen core
 set cell_area 0.0
 set macro_area 0.0
 set tables {}
@@ -21,33 +17,28 @@ foreach inst [$db_block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# A trial netlist takes the planned cell area, so that it gets the real outline.
-if {[info exists ::env(PLANNED_CELL_AREA)]} {
-  puts "floorplan: netlist cell area [format %.0f $cell_area] um2, planned $::env(PLANNED_CELL_AREA) um2 used"
-  set cell_area $::env(PLANNED_CELL_AREA)
+lassign $core_box core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilisation %.3f, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $utilisation $core_width $core_height $die_width $die_height]
+if {$utilisation > $core_utilisation} {
+  error [format "floorplan: cells %.0f um2 and macros %.0f um2 fill %.3f of the frozen core of %.2f x %.2f um, over the limit of %.2f" \
+    $cell_area $macro_area $utilisation $core_width $core_height $core_utilisation]
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $track_pitch_x]
-set core_height [snap_up [expr {$core_width * $aspect_ratio}] $row_height]
 
-# The margins keep the core on the track grid and leave room for the pins.
-set margin_x [expr {10 * $track_pitch_x}]
-set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilisation %.2f, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_utilisation $core_width $core_height $die_width $die_height]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 source $flow_dir/kit/tracks.tcl
 
+# initialize_floorplan fits the core to whole sites and rows, so a frozen
+# core off that grid would come out smaller than stated.
 set core [$db_block getCoreArea]
-set core_llx [expr {[$core xMin] / double($dbu)}]
-set core_lly [expr {[$core yMin] / double($dbu)}]
-set core_urx [expr {[$core xMax] / double($dbu)}]
-set core_ury [expr {[$core yMax] / double($dbu)}]
+set actual_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [expr {$value / double($dbu)}]}]
+set frozen_box [lmap value $core_box {format %.3f $value}]
+if {$actual_box ne $frozen_box} {
+  error "floorplan: core ($actual_box) um is not the frozen core ($frozen_box) um"
+}
 
 # Tables along the side edges, flush with the north edge, pins facing the column
 # The 256x64 stands at the west in R90 and the 256x32 at the east in R270.

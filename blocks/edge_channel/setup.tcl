@@ -18,11 +18,20 @@ set scan_columns_per_chain 6
 set scan_synchronisers {{u_reset_sync.stage1_reg u_reset_sync.stage2_reg}}
 
 # Floorplan
+# The outline was fixed at RTL freeze and must not move with the cell count.
+# It is the netlist of that time at 56% and 1.6:1, rounded up to 1,492
+# tracks by 304 rows, with margins of ten tracks and two rows.
+set die_width 725.76
+set die_height 1164.24
+set core_box {4.80 7.56 720.96 1156.68}
+# The floorplan stops on a netlist whose cells and tables fill more of the
+# core than this. Release 1.1 started at 55.8% and routed at 63.4% with no
+# overflow. The first routed runs ended at 63.8% and 64.0% and overflowed in
+# global routing, and no run has started above 56%.
 set core_utilisation 0.56
 # Keep-out round each table, with no rows in it (floorplan.tcl); the diodes at
 # the tables' inputs stand just outside it (global_route.tcl).
 set table_halo 6.0
-set aspect_ratio 1.6
 
 # Setup margins by stage
 # Placement sees ideal clocks and Steiner wires: leave room for about 100 ps
