@@ -408,7 +408,7 @@ proc buffer_far_clock_sinks {limit_um} {
   set dbu [$db_block getDbUnitsPerMicron]
   set far_limit [expr {$limit_um * $dbu}]
   set group_limit [expr {50 * $dbu}]
-  set far_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set far_master [[ord::get_db] findMaster $::clock_trunk_buffer]
   set far_serial 0
   foreach net [$db_block getNets] {
     if {[$net getSigType] ne "CLOCK"} {

@@ -79,3 +79,21 @@ strip-ir:
 	  || { echo "strip_ir: FAIL (sign-off of baobab_tg did not read build/baobab_tg/6_final.odb)"; exit 1; }
 	@DB=build/baobab_tg/6_final.odb IR_DIR=build/signoff/baobab_tg/ir openroad -exit -no_splash -threads 2 \
 	  scripts/strip_ir.tcl > $(CHECKS)/strip_ir.log 2>&1; status=$$?; grep '^strip_ir' $(CHECKS)/strip_ir.log; exit $$status
+
+# Power estimate of a stage on the workload's activity, for judging clock
+# tree and placement changes before routing. The activity is the one that a
+# sign-off run simulated (by default the last one of this block); registers,
+# ports and macro pins match by name, and the rest is propagated.
+POWER_STAGE ?= 4_cts
+POWER_ACTIVITY ?= build/signoff/$(BLOCK)/activity/activity.tcl
+POWER_DIR := $(CHECKS)/power
+
+.PHONY: power-estimate
+power-estimate:
+	@mkdir -p $(POWER_DIR)
+	@test -f $(POWER_ACTIVITY) || { echo "power: FAIL (no activity $(POWER_ACTIVITY))"; exit 1; }
+	@BLOCK=$(BLOCK) POWER_DB=build/$(BLOCK)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(POWER_DIR)/$(BLOCK)_$(POWER_STAGE).tsv \
+	  openroad -exit -no_splash -threads 4 flow/power.tcl > $(POWER_DIR)/$(BLOCK)_$(POWER_STAGE).log 2>&1 \
+	  || { echo "power: FAIL (estimate stopped)"; tail -n 3 $(POWER_DIR)/$(BLOCK)_$(POWER_STAGE).log; exit 1; }
+	@sed -n '/^Group/,/^ *[0-9.]*% *[0-9.]*% *[0-9.]*%$$/p' $(POWER_DIR)/$(BLOCK)_$(POWER_STAGE).log

@@ -111,3 +111,9 @@ reason = "held in flops without reset from the rise of the request until its ack
 scheme = "qualified"
 from = ["u_registers.response_data[*]_reg", "u_registers.response_error_reg"]
 reason = "held by the word side until the request falls, and loaded into the APB outputs only after the synchronized acknowledge"
+
+# Power recovery of release 1.2: 15% under release 1.1's 202.64 mW on the
+# same workload, clock and outline
+[[goal]]
+figure = "power_mw"
+max = 172.0

@@ -87,3 +87,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and chains are stitched after it"
+
+# Power recovery of release 1.2: 15% under release 1.1's 46.38 mW on the
+# same workload, clock and outline
+[[goal]]
+figure = "power_mw"
+max = 39.5

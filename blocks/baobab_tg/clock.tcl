@@ -175,7 +175,7 @@ proc partition_offsets {} {
   }
   return $offsets
 }
-set delay_cell [lindex $clock_buffer_cells 0]
+set delay_cell $clock_trunk_buffer
 set step 0.0
 set serial 0
 for {set round 0} {$round < 60} {incr round} {

@@ -1,11 +1,12 @@
 # edge_channel clock tree
 
 # Liberty's fanout limit of 8 binds the tree too, so leaves cluster by 8 and
-# the trunk gets a buffer every 100 um. The tree builder's dummy loads stop it
+# the trunk gets a buffer every 150 um. The tree builder's dummy loads stop it
 # here (CTS-0118 on sg13g2_inv_8), so it balances without them.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_cells \
-  -sink_clustering_enable -sink_clustering_size $max_fanout -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_buffer $clock_leaf_buffer \
+  -sink_clustering_size $max_fanout -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 150 -dont_use_dummy_load
 
 # Tree nets over the fanout limit
 # The tree builder gave the small gated tree's root all 16 of its leaf
@@ -13,7 +14,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_cells 
 # split west to east into groups of at most eight.
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
-set fanout_master [[ord::get_db] findMaster $clock_root_buffer]
+set fanout_master [[ord::get_db] findMaster $clock_trunk_buffer]
 set serial 0
 foreach net [$db_block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

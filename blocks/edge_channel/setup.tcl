@@ -46,10 +46,11 @@ set cts_setup_margin 0.15
 set route_setup_margin 0.20
 set hold_margin 0.05
 # Clock gates sit two buffers below the clock port and their registers about
-# 1.5 ns below them at the slow corner (sign-off's report of the release
-# build: gate clock pin at 0.34 ns, the enable's launch register at 1.85 ns).
+# 1.65 ns below them at the slow corner. The power tree's first trial on the
+# release 1.1 placement put the datapath gate's clock pin at 0.36 ns and the
+# enable's launch registers at 2.02 to 2.05 ns (run record "Power").
 # Placement times the gate enables with their clock that much early.
-set clock_gate_advance 1.5
+set clock_gate_advance 1.65
 
 # Placement
 # At a target density of 0.62, just above the utilisation, the placer spread
