@@ -49,10 +49,18 @@ puts "clock: [llength $partition_clock_pins] partition and [llength $sram_clock_
 
 # Register tree
 # As in the partition: leaves cluster by the kit's fanout limit of 8, the
-# trunk gets a buffer every 100 um, and no dummy loads.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_cells \
-  -sink_clustering_enable -sink_clustering_size $max_fanout -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -dont_use_dummy_load
+# trunk gets a buffer every 150 um, and no dummy loads. The top's buffers are
+# one size up from the partition's. The tree builder clusters only the
+# ungated registers here, so the last buffers of each gated net drive their
+# registers across the band, and with the partition's sizes the gated
+# branches drifted apart until hold repair ran out of buffers (RSZ-0060 at
+# 663 and 769 endpoints, run record "Power").
+set top_leaf_buffer sg13g2_buf_4
+set top_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $top_tree_buffers \
+  -sink_clustering_enable -sink_clustering_buffer $top_leaf_buffer \
+  -sink_clustering_size $max_fanout -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 150 -dont_use_dummy_load
 
 # Far sinks, as in the partition
 # One run hung u_vector_port.skid_second[108]_reg 866 um from its leaf
