@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it. A second review of the plan added five
-more cases, and a review of the changes after the first full pass added
-three. Each row below gives the failing case, its severity, the fix now
+more cases, a review of the changes after the first full pass added
+three, and a review of the power plan of release 1.2 added seven. Each row below gives the failing case, its severity, the fix now
 in the plan and the interface document (or the reason for none), and the run
 that covers it. Run names are the bench runs listed in the verification plan.
 
@@ -228,3 +228,91 @@ record of the port-buffer strip's IR drop takes it from the release build
 on VSS, about 0.003% of the supply against the top's share of 1.5%. Both
 supplies reach the strip's rails through vias about every 50 um from a
 TopMetal2 strap across the strip.
+
+Review of the power plan
+------------------------
+
+This review read only the requirements and the plan's power section with the
+rest of the plan, and worked a mode change, a reset in mid-traffic, a gated
+register at scan shift and hold across the boundary at the fast corner
+through the new clock trees, with cell figures from the kit's Liberty. It
+came after the first tree trials on release 1.1's placement and before the
+final run of release 1.2. The mode change, the reset, the gated register at
+scan shift and the 0.15 ns hold margin at the partition inputs showed no
+fault: no gate is added, ``scan_en`` still opens every gate while shifting,
+and about 0.095 ns of the hold margin is left after the view's missing
+derate and the clock pin's slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A ``sg13g2_buf_2`` leaf with eight registers and about 47 fF of load
+       gives about 163 ps of slew at the slow corner, over 150 ps, and only
+       22 fF of headroom at typical before routing.
+     - major, no fault at sign-off's corner
+     - Sign-off's 150 ps limit on clock-pin slew applies at the typical
+       corner, and the constraints' 1.0 ns at every corner. The plan now
+       states the corner and both figures. Routing's extra wire on the leaf
+       nets is measured, not assumed.
+     - sign-off's clocks check (``clock_slew_ps`` at typical) and the slew
+       check at every corner on the final run of release 1.2
+   * - P2
+     - The partitions' insertion grows 0.36 ns at slow and 0.12 ns at fast,
+       while the top's balance chain scales less between corners, so with
+       the balance at the fast corner a partition can be clocked up to half
+       a stage late at slow. The ``edge_*`` pins keep 0.2 ns beyond 2.7 ns,
+       of which the port buffer takes about 0.17 ns.
+     - minor, open
+     - Stated in the plan. The balance stays at the fast corner, where hold
+       across the boundary binds.
+     - the top's balance report at both corners and flat timing of the
+       ``chN_edge_*`` paths at the slow corner on the final run
+   * - P3
+     - The input budget's "insertion difference up to 0.5 ns" is really the
+       partition's whole insertion less the offset, about 2.0 ns with the
+       new tree, so the margin on the 4.0 ns input budget is about 0.84 ns,
+       not 2.5 ns.
+     - minor, no fault
+     - The top's broadcast registers are balanced to the partition's
+       registers, so the budget still holds with about 0.8 ns to spare.
+     - flat timing setup at the slow corner on the final run
+   * - P4
+     - The dismissal of skipping repeated table reads rested on address
+       toggles, which allow up to 43% of reads to repeat.
+     - minor, fixed
+     - The plan now gives the workload's rule: every word's timing set is
+       drawn uniformly from 0 to 255, so one read in 256 repeats.
+     - the sustained workload of the partition's testbench
+   * - P5
+     - The flow's estimate was compared with sign-off only in total, while
+       the saving lies in the clock class.
+     - minor, fixed
+     - The plan and the run record "Power" give the comparison class by
+       class on release 1.1's routed partition (clock 12.7 against
+       12.65 mW).
+     - the run record "Power"
+   * - P6
+     - A partition's ``scan_out`` feeds a top chain. Its view leaves out the
+       5% early derate on the deeper tree, about 0.043 ns at fast, so hold
+       in ``shift`` could end below zero if the top kept only the 50 ps
+       uncertainty there.
+     - minor, open
+     - No change before the final run. The scan paths across the boundary
+       are timed flat.
+     - flat timing in ``shift`` at the fast corner on the final run
+   * - P7
+     - Figures that did not agree: 15% under 46.38 mW is 39.42 mW, not
+       39.5 mW; the tree buffers and hold buffers differed between the
+       plan's sections; corners were missing on slack figures.
+     - minor, fixed
+     - The plan now holds to 39.42 mW and 172.24 mW beside the sign-off
+       goals, and names the corner of every slack.
+     - none needed
+

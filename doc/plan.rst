@@ -322,6 +322,109 @@ top's implementation constraints therefore ask hold repair for 0.15 ns beyond
 the 50 ps uncertainty at every partition input and at the registers that
 capture ``status_*``, and flat timing checks the result.
 
+Power
+-----
+
+Release 1.1 takes 46.38 mW in a partition and 202.64 mW at the top on the
+workload (typical corner, ``func``), of which 185.51 mW is the four
+partitions and 17.14 mW the top's own cells and FIFO macros. Release 1.2
+must take at least 15% less at both levels with the clock, the outline and
+every other figure held. The sign-off goals are 39.5 mW and 172.0 mW, and we
+hold ourselves to the stricter 15% figures, 39.42 mW and 172.24 mW. The
+power by class is in the run record "Power". In short, a partition spends
+12.6 mW in its clock tree, 17.7 mW in its 2,628 registers, 8.6 mW in logic
+and 7.5 mW in its two tables, and the top's own 17.1 mW is 8.9 mW of clock
+tree and 5.8 mW of registers. Both trees are built only of
+``sg13g2_buf_16``. A partition has 552 of them, 329 as leaves of up to eight
+registers and the rest as trunk and delay buffers, each taking about 15 uW of
+internal power. Since the top's figure holds four partitions, most of its
+goal comes with the partition's: at 39.42 mW a partition leaves the top's own
+cells 14.5 mW.
+
+We judge each measure with the flow's power estimate (``make
+power-estimate``) at the clock tree stage. It times the stage at the typical
+corner with the placement's parasitics, takes the pin activity that sign-off
+simulated on the workload for the last build (registers, ports and macro
+pins keep their names), and gives each pin below a clock gate the gate's
+output activity. On release 1.1's routed partition with sign-off's
+extraction it read 45.81 mW against sign-off's 46.38 mW, and class by class
+17.6 against 17.7 mW for registers, 12.7 against 12.65 mW for the clock,
+8.2 against 8.6 mW for logic and 7.39 against 7.45 mW for the tables. On
+the top it read 16.92 mW for the top's own cells against 17.14 mW. Both
+totals are 1.2 to 1.3% low.
+
+======================================= =============== ====================================
+Measure                                 Saving, flow    Effect on the other figures
+                                        estimate at the
+                                        tree on release
+                                        1.1's placement
+======================================= =============== ====================================
+Partition tree: ``sg13g2_buf_2``        7.8 mW          insertion delay from 1.65 ns to
+leaves of at most eight registers,      (45.1 to        2.01 ns at the slow corner and from
+``sg13g2_buf_4`` trunk with a repeater  37.3 mW)        0.73 ns to 0.85 ns at the fast one;
+every 150 um, ``sg13g2_buf_8`` root,                    worst clock-pin slew 105 ps at
+the flow's fanout splits and far-sink                   typical, where sign-off's limit of
+buffers at ``sg13g2_buf_4``                             150 ps applies (about 160 ps at the
+                                                        slow corner, inside the 1.0 ns
+                                                        limit of the constraints); setup
+                                                        +0.150 ns at slow and hold +0.047 ns
+                                                        at fast after the tree's repair;
+                                                        about 18,000 um2 less cell area;
+                                                        scan unchanged; the views'
+                                                        insertion delay and the clock-gate
+                                                        advance (1.5 ns to 1.65 ns) move
+                                                        with it
+Top tree: ``sg13g2_buf_4`` leaves,      4.8 mW          mean register arrival 3.14 ns at
+``sg13g2_buf_4`` and ``sg13g2_buf_8``   (17.0 to        slow and 1.34 ns at fast against
+trunk with a repeater every 150 um,     12.2 mW)        2.97 ns and 1.31 ns; 1,121 hold
+``sg13g2_buf_8`` root and branches to                   buffers against 625; setup -0.102 ns
+the partitions and SRAMs, far-sink                      before routing against -0.058 ns;
+buffers and balance delays at                           partition offsets within 0.03 ns at
+``sg13g2_buf_4``                                        the fast corner
+======================================= =============== ====================================
+
+The top takes one size more than the partition. The tree builder clusters
+only the top's ungated registers, so the last buffers of each gated net
+drive their registers directly across the band. With the partition's sizes
+the gated branches drifted apart until hold repair ran out of buffers
+(RSZ-0060) at 663 and 769 endpoints. Together the two measures bring a
+partition to about 38.6 mW and the top to about 166.7 mW by the estimate,
+17% and 18% under release 1.1. Routing adds wire to the leaf nets, which the
+estimate at the tree does not see, and the margin to 39.42 mW is kept for
+it.
+
+The partitions' insertion delay grows by more at the slow corner than at the
+fast one (a ratio of about 3, against 2.35 for the top's ``sg13g2_buf_4``
+balance chain). The top balances at the fast corner, where hold across the
+boundary binds, so at the slow corner a partition can be clocked up to half
+a balance stage (about 0.06 ns) after the top's mean. That comes out of the
+0.2 ns that the partition keeps in hand at its ``edge_*`` pins beyond the
+2.7 ns budget, next to the top's port buffer (about 0.17 ns). The final run's
+balance report and flat timing of the ``chN_edge_*`` paths show whether it
+holds.
+
+Measures considered and not taken:
+
+* Clock gating of registers that hold their value. In the workload the
+  partition's datapath clock runs 80% of the time, and its data registers
+  toggle about 0.36 times a cycle. The registers that hold are the 25 start
+  offset registers (0.007 toggles a cycle, 0.1 mW in all), less than a gate
+  and its enable logic would cost back. The top's broadcast, expander,
+  prefetch, skid and register-block flops already sit under 20 gates.
+* Placement and hold repair buffers. The partition's 2,015 ``sg13g2_buf_1``
+  from placement repair take 2.3 mW, but nearly all of it is the switching of
+  the loads they drive, which stays without them. Their own internal power is
+  0.4 mW, and the hold buffers take under 0.1 mW.
+* The table SRAMs' enables. A table is enabled only for a valid word's read
+  or an accepted write (duty 0.75 in the workload, against 0.72 for valid
+  words). Skipping a read whose timing set repeats the last one would need
+  repeats, and the workload draws every word's timing set uniformly from 0
+  to 255, so one read in 256 repeats.
+* A shallower partition tree for the top's sake. Each extra nanosecond of
+  partition insertion is matched by the top with one chain of delay cells at
+  the root of its register tree, which costs far less than larger buffers
+  across the partition's 329 leaves.
+
 Hazards
 -------
 
