@@ -333,11 +333,12 @@ every other figure held. The sign-off goals are 39.5 mW and 172.0 mW, and we
 hold ourselves to the stricter 15% figures, 39.42 mW and 172.24 mW. The
 power by class is in the run record "Power". In short, a partition spends
 12.6 mW in its clock tree, 17.7 mW in its 2,628 registers, 8.6 mW in logic
-and 7.5 mW in its two tables, and the top's own 17.1 mW is 8.9 mW of clock
-tree and 5.8 mW of registers. Both trees are built only of
-``sg13g2_buf_16``. A partition has 552 of them, 329 as leaves of up to eight
-registers and the rest as trunk and delay buffers, each taking about 15 uW of
-internal power. Since the top's figure holds four partitions, most of its
+and 7.5 mW in its two tables, and the top's own 17.1 mW is 9.5 mW of clock
+tree and 5.8 mW of registers. The tree builder built both trees of
+``sg13g2_buf_16``, and only the flow's far-sink buffers and the top's
+balance stages are smaller. A partition has 552 of them, 329 as leaves of up
+to eight registers and the rest as trunk and delay buffers, each taking
+about 15 uW of internal power. Since the top's figure holds four partitions, most of its
 goal comes with the partition's: at 39.42 mW a partition leaves the top's own
 cells 14.5 mW.
 

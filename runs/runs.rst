@@ -28,6 +28,7 @@ partition, release 1    sign-off PASS   +0.018   0.000    +0.027    0         0 
 top, release 1          sign-off PASS   +0.101   0.000    +0.030    0         0     281,016    release.rst
 partition, release 1.1  sign-off PASS   +0.059   0.000    +0.031    0         0     379,157    release.rst
 top, release 1.1        sign-off PASS   +0.081   0.000    +0.030    0         0     283,623    release.rst
+power by class, 1.1     sign-off power  -        -        -         -         -     -          power.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
