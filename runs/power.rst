@@ -528,6 +528,47 @@ and t5 they were ``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_buf_4``.
 Trial t5 was taken. It saves 4.8 mW, and its 1,121 hold buffers add about
 0.1 mW.
 
+Development run of the partition
+--------------------------------
+
+The partition of commit 743d147, which carries both trees, was built to GDS
+in one development run (about 1 h 20 min, against 2 h for release 1.1,
+since detailed routing took 20 minutes and one ECO round closed it) and
+signed off on its own:
+
+================================= ============ =========================
+Figure                            Release 1.1  Commit 743d147, development
+================================= ============ =========================
+``power_mw``                      46.376       38.577
+``clock_power_mw``                12.655       5.091
+``sequential_power_mw``           17.696       17.433
+``combinational_power_mw``        8.572        8.602
+``macro_power_mw``                7.453        7.452
+setup / hold (ns)                 +0.059 /     +0.060 / +0.017
+                                  +0.031
+``clock_latency_ns``              1.782        2.063
+``clock_slew_ps`` (typical)       48           109
+``port_skew_ns``                  0.292        0.551
+views' mean insertion, slow /     1.670 /      1.969 / 1.219 / 0.799
+typical / fast (ns)               1.090 / 0.763
+================================= ============ =========================
+
+Sign-off passed 28 of its 30 checks. The record check failed only on the
+figures that the release run rewrites (power, cell area and the endpoints
+that the exceptions cover, 540 against 520), and the clocks check failed on
+port skew:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.55137 ns (at most 0.5), status_busy_reg/CLK at 2.615, mean 2.063; 1 of 297 port registers over
+
+``status_busy_reg`` sat 290 um from its leaf buffer, so the flow's far-sink
+step hung it on an ``sg13g2_buf_4`` of its own below that leaf, one stage
+deeper than every other register. The far-sink buffer now takes the leaf
+buffer's input where that net's fanout allows (commit 799fd3a), so far
+registers keep the leaf's depth. The final run of release 1.2 is built with
+that change.
+
 What is left out
 ----------------
 
