@@ -177,6 +177,50 @@ top's tree balance the partitions' registers against the same mean at the
 fast corner, where hold across the boundary binds. The plan, section Budgets
 between the levels, gives the offset at the other corners.
 
+Clock insertion by release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release moves the arrivals that the chip balances against. The table
+gives the partition's mean insertion behind its ``clk`` pin as its timing
+views state it, the top's mean ``clk`` arrival at its registers and the port
+skew (the latest or earliest port register against that mean, at the slow
+corner), from sign-off of each run. Release 1.2's column is its first final
+run (commit 799fd3a), which failed sign-off on the partition's port skew.
+Release 1.0's views were not recorded, so its partition column comes from a
+rebuild of its commit on this machine, which reproduced its top figures to
+the picosecond.
+
+================================== ======================= ======================= =======================
+Figure (ns)                        Release 1.0 (3a1cfc5)   Release 1.1 (5da16b9)   Release 1.2, first run
+                                                                                   (799fd3a)
+================================== ======================= ======================= =======================
+Partition views, slow / typ / fast 1.613 / 1.050 / 0.735   1.670 / 1.090 / 0.763   2.058 / 1.273 / 0.833
+Partition port skew, slow          not recorded            0.292                   0.666
+Top ``clk``, slow / typ / fast     2.820 / 1.793 / 1.230   3.139 / 1.990 / 1.365   3.038 / 1.876 / 1.244
+Top ``pclk``, slow / typ / fast    0.851 / 0.544 / 0.375   0.939 / 0.602 / 0.416   0.812 / 0.509 / 0.343
+Top port skew ``clk``, slow        0.132                   0.171                   0.244
+================================== ======================= ======================= =======================
+
+Release 1.2 builds both trees of smaller buffers for power (plan, section
+Power). The partition's tree is about 0.39 ns deeper at the slow corner. The
+top's own tree came out 0.10 ns earlier on ``clk`` and 0.13 ns on ``pclk``,
+and the top balances the partitions' registers to its own mean with delay
+stages at their clock pins, so the chip sees the earlier top figures.
+
+The move between releases 1.0 and 1.1 was traced with that rebuild. With
+the same tools, release 1.0's commit gave 2.820, 1.793 and 1.230 ns on
+``clk`` and 0.851, 0.544 and 0.375 ns on ``pclk`` again, so the tools did
+not cause it. The only input of the top that changed in release 1.1 was the
+partition's views, whose insertion grew by 0.057 ns at the slow corner after
+the tables' diodes changed the partition's routing. From that input on, the
+top's timing-driven placement differs (its placed database is no longer the
+same), and its register tree came out deeper. ``pclk``, which has no path to
+the partitions and no balance stages, moved by the same proportion. In
+release 1.1 thirteen of the fifteen balance stages padded the partitions'
+pins, so the top's mean followed its own tree and not the partitions'. The
+chip therefore balances against the top's own tree, whose depth varies by a
+few tenths of a nanosecond with placement between releases.
+
 Resets
 ------
 

@@ -569,6 +569,36 @@ buffer's input where that net's fanout allows (commit 799fd3a), so far
 registers keep the leaf's depth. The final run of release 1.2 is built with
 that change.
 
+Trace of the top's clock arrival
+--------------------------------
+
+Release 1.1's top came out with its mean ``clk`` arrival at 3.139 ns at the
+slow corner, against 2.820 ns in release 1.0, although only the partition's
+table diodes had changed. Release 1.0's commit (3a1cfc5) was rebuilt on this
+machine: the partition to GDS and its views, the top to GDS, and sign-off's
+clocks check on the top (``signoff run ... --only clocks``). The rebuild
+gave the release 1.0 figures again:
+
+=========================== ================== ================== ==================
+Figure                      Release 1.0 record Rebuild of 3a1cfc5 Release 1.1
+=========================== ================== ================== ==================
+Top ``clk``, slow (ns)      2.820              2.820              3.139
+Top ``clk``, typ (ns)       1.793              1.793              1.990
+Top ``clk``, fast (ns)      1.230              1.230              1.365
+Top ``pclk``, slow (ns)     0.851              0.851              0.939
+Partition views, slow (ns)  not recorded       1.613              1.670
+Top at the tree stage, slow \-                 2.861              2.965
+=========================== ================== ================== ==================
+
+The partition's placed database of the rebuild is byte for byte release
+1.1's, and the top's synthesised netlist is the same, but the top's placed
+database differs. The tools therefore did not move the arrival. The
+partition's views did: the diodes changed the partition's routing, its mean
+insertion grew by 0.057 ns at the slow corner, and the top's timing-driven
+placement and tree followed. Thirteen of release 1.1's fifteen balance
+stages pad the partitions' pins, so the top's mean is its own tree's, and
+``pclk``, which never meets the partitions, moved by the same 10%.
+
 What is left out
 ----------------
 
