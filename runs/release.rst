@@ -1,3 +1,95 @@
+Release 1.2, first final run
+============================
+
+Release 1.2 lowers the power of both levels by building both clock trees of
+smaller buffers (plan, section Power; run record "Power"). Its first final
+run is one ``make signoff`` from a clean clone of commit 799fd3a, with
+``build/`` empty, started at 21:05 (UTC) on this machine's 15 cores, four
+threads a stage. It met both power goals but failed sign-off of the
+partition on one port register's clock skew, so it is not a release run.
+
+.. code-block:: text
+
+   === partition to GDS: pass
+   === partition views: pass
+   === top to GDS: pass
+   SIGNOFF FAIL edge_channel (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL baobab_tg (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+   xcheck: PASS (netlists only, RTL not simulated for 2 of 2 benches)
+   scan_shift: PASS (4 chains, 2628 flops, 723 cycles, 1035429 flop checks)
+   scan_shift: PASS (20 chains, 12966 flops, 854 cycles, 6675007 flop checks)
+   flat_timing: PASS
+   rc_correlation: FAIL (13 misses)
+   === stage margins, partition: pass
+   === stage margins, top: pass
+   === utilisation, partition: pass
+   === utilisation and channels, top: pass
+   strip_ir: PASS
+
+The partition's clocks check failed on port skew at the slow corner in
+``func``:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.66646 ns (at most 0.5), status_busy_reg/CLK at 2.81, mean 2.144; 1 of 297 port registers over
+
+The top's only miss is ``levels``, which reads the partition's verdict.
+The placer put ``status_busy_reg`` 1,040 um south of its pin, beside its
+fan-in at the end of the pipeline. It is the one register of the ungated
+``clk`` tree there, so it sat far from every leaf of that tree. Commit
+799fd3a fed its far-sink buffer from the leaf buffer's input, which made
+that net 0.377 pF long at 0.60 ns of slew, later than the development run's
+buffer below the leaf (0.551 ns). The same change left some of the top's
+tree buffers without loads, since all their registers moved to far-sink
+buffers (11 cells on clock nets that no clock pin is reached through). The
+fix under trial places each status register beside its pin at the
+floorplan and returns the far-sink buffers to the leaf's output.
+
+=============================== =============== =============== =============== ===============
+Figure                          edge_channel    edge_channel    baobab_tg       baobab_tg
+                                release 1.1     first run 1.2   release 1.1     first run 1.2
+=============================== =============== =============== =============== ===============
+Power (mW)                      46.376          38.565 (-16.8%) 202.642         166.578 (-17.8%)
+Clock power (mW)                12.655          5.105           9.553           4.704
+Sequential power (mW)           17.696          17.439          5.817           5.762
+Combinational power (mW)        8.572           8.570           1.643           1.725
+Macro power (mW)                7.453           7.452           185.630         154.387
+Setup slack, every corner (ns)  +0.059          +0.051          +0.081          +0.068
+Hold slack, every corner (ns)   +0.031          +0.010          +0.030          +0.000055
+Cell area (um2)                 379,157         363,285         283,623         256,289
+Wire length (um)                1,304,430       1,279,907       1,072,110       1,047,263
+Mean clock arrival, slow (ns)   1.782           2.144           3.139           3.038
+Port skew, slow (ns)            0.292           0.666           0.171           0.244
+Clock-pin slew, typical (ps)    48.0            111.4           58.9            84.3
+=============================== =============== =============== =============== ===============
+
+Power by class from ``scripts/power_classes.tcl`` on this run. At the top
+its repair class also holds the 11 tree buffers left without loads
+(0.019 mW), which no trace from a clock pin reaches.
+
+================================ ============ ============ ============ ============
+Class (mW)                       edge_channel edge_channel baobab_tg    baobab_tg
+                                 release 1.1  first run    release 1.1  first run
+================================ ============ ============ ============ ============
+Clock tree                       12.645       5.097        9.501        4.635
+Clock gates                      0.009        0.008        0.052        0.049
+Registers                        17.696       17.439       5.817        5.762
+SRAMs                            7.453        7.452        0.125        0.125
+Partitions                       \-           \-           185.505      154.262
+Repair buffers                   3.561        3.506        0.744        0.774
+Hold buffers                     0.081        0.170        0.181        0.261
+Logic by unit                    4.930        4.894        0.717        0.710
+Total                            46.376       38.565       202.642      166.578
+================================ ============ ============ ============ ============
+
+Flat timing passed (setup +0.051 ns, hold +0.000 ns, the top's hold path;
+boundary hold into the partitions +0.122 ns flat and +0.141 ns on the views
+at the fast corner). RC correlation came out worse than its pending row:
+Metal1 +19.0% (others within 1.5%), and 12 of 215 endpoints beyond 225 ps
+(-0.341 to +0.274 ns), against Metal1 +8.2% and 4 of 211 in release 1.1.
+Metal1's detailed length is now 0.60 of its estimated length, against the
+0.55 that the flow's layer RC was calibrated to.
+
 Release 1.1
 ===========
 

@@ -12,15 +12,33 @@ into transition, level, drive enable and 7-bit fine delay for its serializer.
 
 ![The top: four partitions (blue), three FIFO SRAMs (magenta) and the top's own cells (yellow)](runs/top_overview.png)
 
-**Status: release 1.1, both levels signed off.** One `make signoff` from a
-clean clone of commit 5da16b9 rebuilt both levels to GDS and ended
-`SIGNOFF PASS edge_channel` (29 checks) and `SIGNOFF PASS baobab_tg` (30
-checks), with both die-area goals met. Flat timing, stage margins, utilisation and
-channels, scan shift, the four-state check, the port-buffer strip's IR drop
-and the stricter antenna deck pass on it. One of the project's own checks
-fails and stands in `signoff/pending`: RC correlation (third attempt,
-Metal1 +8.2% and 4 of 211 endpoints beyond 225 ps). The RTL is frozen at
-commit 2d7aff9.
+**Status: release 1.1, both levels signed off; release 1.2 (power) under
+way.** One `make signoff` from a clean clone of commit 5da16b9 rebuilt both
+levels to GDS and ended `SIGNOFF PASS edge_channel` (29 checks) and
+`SIGNOFF PASS baobab_tg` (30 checks), with both die-area goals met. Flat
+timing, stage margins, utilisation and channels, scan shift, the four-state
+check, the port-buffer strip's IR drop and the stricter antenna deck pass on
+it. One of the project's own checks fails and stands in `signoff/pending`:
+RC correlation (third attempt, Metal1 +8.2% and 4 of 211 endpoints beyond
+225 ps). The RTL is frozen at commit 2d7aff9.
+
+## Release 1.2, in progress
+
+Release 1.2 must take 15% less power at both levels on the same workload,
+clock and outline: at most 39.5 mW for the partition and 172.0 mW for the
+top, against 46.4 mW and 202.6 mW in release 1.1. Both clock trees are now
+built of smaller buffers (the plan's section Power and the run record
+[Power](runs/power.rst)), and both outlines are fixed figures that the
+floorplan and the target check hold. The first final run, one `make
+signoff` from a clean clone of commit 799fd3a, met both power goals
+(38.57 mW and 166.58 mW, 16.8% and 17.8% under release 1.1) but failed the
+partition's sign-off on port skew: `status_busy_reg` was clocked 0.666 ns
+after the mean at the slow corner, against 0.5 ns
+([release record](runs/release.rst)). RC correlation also came out worse
+than its pending row (Metal1 +19.0%, 12 of 215 endpoints beyond 225 ps). The
+fix, which places the status registers beside their pins, is being tried,
+and the release's final run is still to come. Release 1.1 stays the signed-off
+release until then.
 
 ## Release 1.1
 
@@ -82,6 +100,7 @@ the run column says otherwise.
 | Scan shift | every chain | 4 partition chains and all 20 top chains pass | [scan shift](runs/scan_shift.rst) |
 | Control outputs known after reset | every one | pass on both netlists | [four-state check](runs/xcheck.rst) |
 | Antennas, stricter deck | ratio 220 at most | no gate over the limit at either level | [antennas](runs/antenna_strict.rst) |
+| Power on the workload, partition and top | release 1.2: at most 39.5 and 172.0 mW | 46.4 and 202.6 mW (release 1.1); 38.57 and 166.58 mW in release 1.2's first final run, not signed off | sign-off `power`, [release record](runs/release.rst) |
 | Placed instances | 80,000 estimate | 81,986 standard cells and 11 SRAMs | [sizes](#sizes) |
 
 The FIFO passes one vector a cycle only while its SRAMs are empty (bypass).
@@ -105,11 +124,12 @@ states the full rule.
   function period, since the implementation constraints leave them free for
   hold repair in both modes. Only the last report, per mode, is comparable
   with sign-off.
-* The top's clock tree came out deeper in release 1.1 than in release 1.0:
-  the mean `clk` arrival at its registers is 3.14 ns at the slow corner
-  against 2.82 ns, although only the partition's diodes changed between
-  the two. Sign-off's clocks and port budgets pass, and the cause was not
-  traced.
+* The top's clock tree came out deeper in release 1.1 than in release 1.0
+  (mean `clk` arrival 3.14 ns against 2.82 ns at the slow corner). A rebuild
+  of release 1.0's commit on this machine gave 2.82 ns again, so the
+  partition's new views steered the top's placement and tree, not the
+  tools. The top's own tree depth moves by a few tenths of a nanosecond
+  between releases, and the integration notes give each release's figure.
 * The RC correlation's layer RC was calibrated on the first release build's
   database, and Metal1's estimate follows each run's global routes.
 * The router's antenna repair and sign-off's antenna check do not see the
