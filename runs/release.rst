@@ -5,8 +5,10 @@ Release 1.2 lowers the power of both levels by building both clock trees of
 smaller buffers (plan, section Power; run record "Power"). Its first final
 run is one ``make signoff`` from a clean clone of commit 799fd3a, with
 ``build/`` empty, started at 21:05 (UTC) on this machine's 15 cores, four
-threads a stage. It met both power goals but failed sign-off of the
-partition on one port register's clock skew, so it is not a release run.
+threads a stage, and ended at 23:49 after 2 hours 44 minutes (release 1.1's
+took 4 hours 39 minutes, mostly because the partition now routes in one
+ECO round). It met both power goals but failed sign-off of the partition on
+one port register's clock skew, so it is not a release run.
 
 .. code-block:: text
 
@@ -25,6 +27,11 @@ partition on one port register's clock skew, so it is not a release run.
    === utilisation, partition: pass
    === utilisation and channels, top: pass
    strip_ir: PASS
+   antenna: PASS edge_channel
+   antenna: PASS baobab_tg
+   handoff: build/handoff/edge_channel/manifest.tsv, 11 views from commit 799fd3a511d21cbf0fe0ba0ad887e19b22feba47 (dirty, 2 changed or untracked files: runs/signoff.csv signoff.log)
+   handoff: build/handoff/baobab_tg/manifest.tsv, 11 views from commit 799fd3a511d21cbf0fe0ba0ad887e19b22feba47 (dirty, 2 changed or untracked files: runs/signoff.csv signoff.log)
+   make signoff: 3 steps failed
 
 The partition's clocks check failed on port skew at the slow corner in
 ``func``:
@@ -89,6 +96,15 @@ Metal1 +19.0% (others within 1.5%), and 12 of 215 endpoints beyond 225 ps
 (-0.341 to +0.274 ns), against Metal1 +8.2% and 4 of 211 in release 1.1.
 Metal1's detailed length is now 0.60 of its estimated length, against the
 0.55 that the flow's layer RC was calibrated to.
+
+.. image:: edge_channel_route7.png
+   :width: 300
+
+.. image:: top_route5.png
+   :width: 600
+
+The partition and the top after their final stage in this run. Global
+routing ended with no overflow at either level.
 
 Release 1.1
 ===========
