@@ -364,8 +364,8 @@ Partition tree: ``sg13g2_buf_2``        7.8 mW          insertion delay from 1.6
 leaves of at most eight registers,      (45.1 to        2.01 ns at the slow corner and from
 ``sg13g2_buf_4`` trunk with a repeater  37.3 mW)        0.73 ns to 0.85 ns at the fast one;
 every 150 um, ``sg13g2_buf_8`` root,                    worst clock-pin slew 105 ps at
-the flow's fanout splits and far-sink                   typical, where sign-off's limit of
-buffers at ``sg13g2_buf_4``                             150 ps applies (about 160 ps at the
+the flow's fanout splits at                             typical, where sign-off's limit of
+``sg13g2_buf_4``                                        150 ps applies (about 160 ps at the
                                                         slow corner, inside the 1.0 ns
                                                         limit of the constraints); setup
                                                         +0.150 ns at slow and hold +0.047 ns
@@ -379,10 +379,18 @@ Top tree: ``sg13g2_buf_4`` leaves,      4.8 mW          mean register arrival 3.
 ``sg13g2_buf_4`` and ``sg13g2_buf_8``   (17.0 to        slow and 1.34 ns at fast against
 trunk with a repeater every 150 um,     12.2 mW)        2.97 ns and 1.31 ns; 1,121 hold
 ``sg13g2_buf_8`` root and branches to                   buffers against 625; setup -0.102 ns
-the partitions and SRAMs, far-sink                      before routing against -0.058 ns;
-buffers and balance delays at                           partition offsets within 0.03 ns at
-``sg13g2_buf_4``                                        the fast corner
+the partitions and SRAMs, balance                       before routing against -0.058 ns;
+delays at ``sg13g2_buf_4``                              partition offsets within 0.03 ns at
+                                                        the fast corner
 ======================================= =============== ====================================
+
+At both levels a register more than 150 um from its leaf buffer gets an
+``sg13g2_buf_8`` of its own below that leaf, as in release 1.1. The
+partition's two status registers are placed beside their pins at the
+floorplan. In the first final run of release 1.2 the placer had pulled
+``status_busy_reg`` 1,040 um south to its fan-in, the one register of the
+ungated ``clk`` tree there, and it was clocked 0.666 ns after the mean at the
+slow corner against sign-off's port skew limit of 0.5 ns.
 
 The top takes one size more than the partition. The tree builder clusters
 only the top's ungated registers, so the last buffers of each gated net

@@ -402,17 +402,15 @@ proc sram_metal1_keepout {} {
 # them, one for each group of such registers within 50 um of each other. The
 # trunk's buffer-to-buffer nets and the clock gates on it are left as the tree
 # builder placed them, since a buffer there would delay a whole balanced
-# subtree. Where the leaf's driver is a buffer, the new buffer takes the
-# leaf buffer's own input, so that the far registers keep the leaf's depth.
-# Hung below the leaf, a sg13g2_buf_4 stage put the partition's status_busy
-# register 0.55 ns after the mean at the slow corner, over sign-off's port
-# skew limit of 0.5 ns.
+# subtree. The buffer is an sg13g2_buf_8 below the leaf. Fed from the leaf
+# buffer's input instead, it stretched that trunk net to 0.38 pF and left
+# leaf buffers at the top without loads.
 proc buffer_far_clock_sinks {limit_um} {
   set db_block [ord::get_db_block]
   set dbu [$db_block getDbUnitsPerMicron]
   set far_limit [expr {$limit_um * $dbu}]
   set group_limit [expr {50 * $dbu}]
-  set far_master [[ord::get_db] findMaster $::clock_trunk_buffer]
+  set far_master [[ord::get_db] findMaster sg13g2_buf_8]
   set far_serial 0
   foreach net [$db_block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -428,11 +426,6 @@ proc buffer_far_clock_sinks {limit_um} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
-    set parent NULL
-    set driver_input [[$driver getInst] findITerm A]
-    if {$driver_input ne "NULL"} {
-      set parent [$driver_input getNet]
-    }
 
     # Far registers, grouped by distance to each group's first member
     set groups {}
@@ -465,11 +458,7 @@ proc buffer_far_clock_sinks {limit_um} {
       set buffer [odb::dbInst_create $db_block $far_master $name]
       set branch [odb::dbNet_create $db_block ${name}_net]
       $branch setSigType CLOCK
-      set feed $net
-      if {$parent ne "NULL" && [llength [$parent getITerms]] + [llength [$parent getBTerms]] <= $::max_fanout} {
-        set feed $parent
-      }
-      [$buffer findITerm A] connect $feed
+      [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $branch
       set sum_x 0
       set sum_y 0

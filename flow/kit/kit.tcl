@@ -85,8 +85,8 @@ set buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf
 # 27% of its power, mostly the buffers' own internal power. A leaf drives at
 # most eight registers within 60 um, which sg13g2_buf_2 does at about 105 ps
 # of slew at the typical corner (limit 150 ps), and sg13g2_buf_4 carries
-# the trunk between repeaters 150 um apart. The flow's own clock cells (fanout
-# splits, far sinks, balance delays) are sg13g2_buf_4 too.
+# the trunk between repeaters 150 um apart. The flow's fanout splits and
+# balance delays are sg13g2_buf_4 too.
 set clock_leaf_buffer sg13g2_buf_2
 set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4}
 set clock_trunk_buffer sg13g2_buf_4
