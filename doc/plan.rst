@@ -385,12 +385,13 @@ delays at ``sg13g2_buf_4``                              partition offsets within
 ======================================= =============== ====================================
 
 At both levels a register more than 150 um from its leaf buffer gets an
-``sg13g2_buf_8`` of its own below that leaf, as in release 1.1. The
-partition's two status registers are placed beside their pins at the
-floorplan. In the first final run of release 1.2 the placer had pulled
-``status_busy_reg`` 1,040 um south to its fan-in, the one register of the
-ungated ``clk`` tree there, and it was clocked 0.666 ns after the mean at the
-slow corner against sign-off's port skew limit of 0.5 ns.
+``sg13g2_buf_8`` of its own below that leaf, as in release 1.1. In the first
+final run of release 1.2 that buffer was fed from the leaf's input instead,
+and ``status_busy_reg``, which the placer puts 1,040 um south of its pin and
+far from every other register of the ungated ``clk`` tree, was clocked
+0.666 ns after the mean at the slow corner against sign-off's port skew limit
+of 0.5 ns. Below the leaf as an ``sg13g2_buf_8`` it came within 0.345 ns in a
+development run.
 
 The top takes one size more than the partition. The tree builder clusters
 only the top's ungated registers, so the last buffers of each gated net

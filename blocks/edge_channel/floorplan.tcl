@@ -128,47 +128,6 @@ foreach pin $south_pins {
   incr slot
 }
 
-# Status registers beside their pins
-# The placer pulled status_busy_reg to its fan-in at the south end of the
-# pipeline, 1,040 um from its pin, where the ungated clock tree reached it
-# only through a far-sink buffer, 0.67 ns after the mean at the slow corner
-# against sign-off's port skew limit of 0.5 ns. Each status register is fixed
-# in the third row below the core's north edge, under its pin.
-set status_row_y [expr {round(($core_ury - 3 * $row_height) * $dbu)}]
-set status_free_x 0
-foreach port [port_bits status_*] {
-  set bterm [$db_block findBTerm $port]
-  set register NULL
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set register [$iterm getInst]
-    }
-  }
-  if {$register eq "NULL" || ![[$register getMaster] isSequential]} {
-    error "floorplan: $port is not driven by a register"
-  }
-  set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
-  set status_row NULL
-  foreach row [$db_block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $status_row_y && [$box xMin] <= $pin_x && $pin_x < [$box xMax]} {
-      set status_row $row
-    }
-  }
-  if {$status_row eq "NULL"} {
-    error "floorplan: no row under $port at y = [expr {$status_row_y / double($dbu)}] um"
-  }
-  set site_width [[$status_row getSite] getWidth]
-  set row_x [[$status_row getBBox] xMin]
-  set x [expr {max($row_x + round(($pin_x - $row_x) / double($site_width)) * $site_width, $status_free_x)}]
-  set status_free_x [expr {$x + [[$register getMaster] getWidth]}]
-  $register setOrient [$status_row getOrient]
-  $register setLocation $x $status_row_y
-  $register setPlacementStatus FIRM
-  puts [format "floorplan: %s at (%.2f %.2f) under %s" [$register getName] \
-    [expr {$x / double($dbu)}] [expr {$status_row_y / double($dbu)}] $port]
-}
-
 # Power grid
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [$db_block findNet $name]
