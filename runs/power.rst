@@ -569,6 +569,34 @@ buffer's input where that net's fanout allows (commit 799fd3a), so far
 registers keep the leaf's depth. The final run of release 1.2 is built with
 that change.
 
+Development runs after the first final run
+------------------------------------------
+
+The first final run of release 1.2 (commit 799fd3a, run record "Release
+1.2, first final run") failed the partition's port skew. Three variants of
+the partition were rebuilt from that run's placed database (the third from
+its floorplan) and signed off on their own:
+
+======= ================================================ ========= ========= =============== ==============================
+Variant Far-sink buffer, status registers                Port skew Power     Setup / hold    Sign-off misses
+                                                         (ns)      (mW)      (ns)
+======= ================================================ ========= ========= =============== ==============================
+799fd3a ``sg13g2_buf_4`` fed from the leaf's input       0.666     38.565    +0.051 / +0.010 clocks
+X       ``sg13g2_buf_8`` below the leaf, at the sinks    0.345     38.575    +0.063 / +0.030 none but record
+Y       as X, placed halfway to the leaf                 0.341     38.546    +0.052 / +0.023 none but record
+P       as X, status registers fixed beside their pins   passed    \-        \-               electrical: 64.52 fF on
+                                                                                             ``u_deskew`` ``A_DOUT[20]``
+                                                                                             against 64 fF
+======= ================================================ ========= ========= =============== ==============================
+
+The record check fails in every development run, because the run record
+still holds release 1.1's figures until a release run rewrites it. Variant
+X is release 1.1's far-sink rule with the partition's new tree, and was kept
+(commit e98a80c). Variant P moved the whole placement, and one table output
+net then came out 0.5 fF over its limit at the slow corner; the flow's ECO
+round reads sign-off's extraction without its 1.12 scale for maximum RC, so
+it did not see the miss. That gap is open.
+
 Trace of the top's clock arrival
 --------------------------------
 
