@@ -36,9 +36,11 @@ partition's sign-off on port skew: `status_busy_reg` was clocked 0.666 ns
 after the mean at the slow corner, against 0.5 ns
 ([release record](runs/release.rst)). RC correlation also came out worse
 than its pending row (Metal1 +19.0%, 12 of 215 endpoints beyond 225 ps). The
-fix, which places the status registers beside their pins, is being tried,
-and the release's final run is still to come. Release 1.1 stays the signed-off
-release until then.
+fix puts the far-sink clock buffer back below its leaf as in release 1.1
+(commit e98a80c). A development run of the partition with it passed every
+sign-off check but the run record, which only a release run rewrites (port
+skew 0.345 ns, 38.58 mW). The release's final run is still to come, and
+release 1.1 stays the signed-off release until then.
 
 ## Release 1.1
 
