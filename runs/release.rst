@@ -49,8 +49,9 @@ that net 0.377 pF long at 0.60 ns of slew, later than the development run's
 buffer below the leaf (0.551 ns). The same change left some of the top's
 tree buffers without loads, since all their registers moved to far-sink
 buffers (11 cells on clock nets that no clock pin is reached through). The
-fix under trial places each status register beside its pin at the
-floorplan and returns the far-sink buffers to the leaf's output.
+fix that was kept returns the far-sink buffers below their leaf as
+``sg13g2_buf_8`` (commit e98a80c), and placing the status registers beside
+their pins was tried and not kept (run record "Power").
 
 =============================== =============== =============== =============== ===============
 Figure                          edge_channel    edge_channel    baobab_tg       baobab_tg
