@@ -114,18 +114,22 @@ set setup [sta::format_time [sta::worst_slack_cmd max] 3]
 set hold [sta::format_time [sta::worst_slack_cmd min] 3]
 
 # Paths across the partition boundary
-# Into the partitions' input registers, and from their status outputs into
-# the top's registers
+# Into the partitions' input registers, from their status outputs into the
+# top's registers, from their edge outputs to the top's edge ports, and from
+# their scan outputs into the top's chains
 set into [get_pins -quiet -of_objects $copies -filter "direction == input && name != clk"]
 set out_of [get_pins -quiet [lmap copy $copies {string cat [get_full_name $copy] /status_*}]]
-if {[llength $into] == 0 || [llength $out_of] == 0} {
+set edges [get_pins -quiet [lmap copy $copies {string cat [get_full_name $copy] /edge_*}]]
+set scan_outs [get_pins -quiet [lmap copy $copies {string cat [get_full_name $copy] /scan_out*}]]
+if {[llength $into] == 0 || [llength $out_of] == 0 || [llength $edges] == 0 || [llength $scan_outs] == 0} {
   fail "no partition pins found for the boundary paths"
 }
 set fd [open $report_dir/slack.txt w]
 puts $fd "setup_worst_slack_ns $setup"
 puts $fd "hold_worst_slack_ns $hold"
 foreach {label side through} [list into_partitions min $into into_partitions max $into \
-    from_status min $out_of from_status max $out_of] {
+    from_status min $out_of from_status max $out_of from_edges min $edges from_edges max $edges \
+    from_scan min $scan_outs from_scan max $scan_outs] {
   set paths [find_timing_paths -path_delay $side -through $through -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     fail "no $label path at $corner in $mode"
