@@ -454,11 +454,10 @@ layers and the total are within 2.2%. Metal1 reads 6.3% high: its layer RC
 carries the release build's ratio of detailed to estimated length (0.550),
 while in this run 17.5 mm of detailed Metal1 stands against 27.3 mm of
 global routes and 6.9 mm of pin wires in the estimate (0.512). The worst endpoints are the phase loop's and the
-slot states' registers, whose short nets read heavy because every pin's wire
-to the centre of its routing cell is estimated at Metal2's mean capacitance;
-the estimate there is up to 0.34 ns pessimistic. A finer model of the pin
-wires, which the global router's cell size fixes, is the remaining cause.
-The row stands in the pending list.
+slot states' registers, where the estimate is up to 0.34 ns optimistic
+(extracted slack lower). The cause is the single capacitance per layer,
+which the section on release 1.2 below traces. The row stands in the
+pending list.
 
 Final run of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +491,112 @@ wires and pins is 0.510, as in release 1.0's run (0.512), while the layer RC
 carries the first release build's 0.550, and the extracted capacitance per
 micron fell 1.4% against release 1.0. The layer RC was not calibrated again
 on this run. The worst endpoint, the crossbar's collision register, and the
-phase positions at P6 read up to 0.46 ns pessimistic on short nets, the
-cause named above: each pin's wire to its routing cell is estimated at
-Metal2's mean capacitance. The row stays in the pending list with this
+phase positions at P6 read up to 0.46 ns optimistic, for the cause traced
+in the section on release 1.2. The row stays in the pending list with this
 run's figure.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 builds the partition's clock tree of ``sg13g2_buf_2`` leaves
+and ``sg13g2_buf_4`` trunk buffers in place of ``sg13g2_buf_16``. The layer
+RC was not changed. The first final run of release 1.2 (commit 799fd3a) read
+worse than release 1.1:
+
+.. code-block:: text
+
+   layer     detailed_um  estimate_um      pins_um   flow_fF/um extract_fF/um      flow_pF   extract_pF     diff
+   Metal1        16482.1      27619.2       7594.1      0.07620      0.13679        2.683        2.255   +19.0% FAIL
+   Metal2       328862.1     302997.6     237606.8      0.10603      0.17689       57.318       58.173    -1.5% pass
+   Metal3       403609.8     385718.4        687.0      0.20705      0.19938       80.005       80.472    -0.6% pass
+   Metal4       381541.5     378950.4       1969.5      0.20216      0.20124       77.006       76.781    +0.3% pass
+   Metal5       149327.5     150926.4        328.2      0.17022      0.17324       25.747       25.870    -0.5% pass
+   rc_correlation: total wire capacitance 243.550 pF extracted, 242.759 pF estimated on the global routes (-0.3%)
+   rc_correlation: 215 endpoints compared, worst slack 0.086 ns estimated and 0.051 ns extracted, difference from -0.341 to +0.274 ns, 12 beyond 0.225 ns
+   rc_correlation: FAIL (13 misses)
+
+We timed the four worst endpoints of that database twice, on the estimate
+and on the extraction, and split each difference into launch clock, capture
+clock and data path (extraction less estimate, ns):
+
+=============================== ======= ============ ============= ==========
+Endpoint                        Total   Launch clock Capture clock Data, setup
+=============================== ======= ============ ============= ==========
+``u_crossbar.collision_p7_reg`` -0.341  +0.101       -0.124        -0.309
+``u_phase.position_p6[4]_reg``  -0.285  +0.130       -0.125        -0.285
+``u_phase.position_p6[7]_reg``  +0.274  +0.141       -0.131        +0.271
+``u_offset.own[45]_reg``        -0.246  +0.117       -0.133        -0.221
+=============================== ======= ============ ============= ==========
+
+The clock reaches both ends 0.10 to 0.15 ns earlier on the extraction, and
+the two sides cancel to within 0.03 ns. The trunk nets read heavy in the
+estimate (``sg13g2_buf_4`` nets 15%, ``sg13g2_buf_8`` nets 13%), while the
+``sg13g2_buf_2`` leaf nets read 4.7% light. Over the 128 endpoints whose
+startpoint is the same in both timings, the clock term has a spread of
+0.039 ns against 0.014 ns in release 1.1, and the data term 0.107 ns, as in
+release 1.1. Eight of the twelve misses are phase and offset bits that sat
+between 0.22 and 0.27 ns in release 1.1, and the wider clock term pushed
+them over the limit.
+
+The data term comes from the single capacitance per layer. Global and
+detailed routes agree net by net, but Metal2's figure (0.106 fF/um against
+0.177 fF/um extracted) also covers the pin wires, so a long Metal2 run
+reads light: one net with 158 um of Metal2 in both routes reads 20.7 fF
+estimated and 35.6 fF extracted. Some long Metal5 runs read heavy instead
+(37.4 fF against 27.6 fF). Over 19 to 25 stages this adds up to about
+0.3 ns, and at these endpoints the estimate is optimistic. The sections on
+release 1.0 and 1.1 above called it pessimistic, and said short nets read
+heavy. That was the wrong sign, and is corrected there.
+
+Metal1's +19.0% is the drift of its ratio of detailed length to the
+estimator's wires and pins: 0.550 at calibration, 0.510 in release 1.1 and
+0.468 here (16.5 mm detailed against 27.6 mm of global routes and 7.6 mm of
+pin wires). Clock nets carry 1.5% of the estimated Metal1. Metal1 holds under
+1% of the wire capacitance (2.26 of 243.6 pF).
+
+We regenerated the layer RC with ``flow/kit/make_rc.py`` on this run's
+database and ran the check with it (``RC_FILE``) on this run's database and
+on release 1.1's:
+
+==================== =========== ======= ======= ======= ======= ======= ===========
+Database             Layer RC    Metal1  Metal2  Metal3  Metal4  Metal5  Endpoints
+                                                                         over
+==================== =========== ======= ======= ======= ======= ======= ===========
+1.2, first final run flow's      +19.0%  -1.5%   -0.6%   +0.3%   -0.5%   12 of 215
+1.2, first final run regenerated -2.3%   +1.1%   -1.5%   +1.0%   -0.7%   8 of 215
+1.1, final run       regenerated -11.1%  +0.8%   -2.1%   +0.5%   -0.1%   2 of 210
+==================== =========== ======= ======= ======= ======= ======= ===========
+
+A regenerated layer RC passes Metal1 only on the database that it was
+fitted to, and the endpoints fail in every case, so we kept the flow's
+layer RC. A clock-only change cannot move this check either, since
+``set_wire_rc -clock`` enters only the placement and tree estimates, and
+the clock nets are already held to Metal3 to Metal5.
+
+The final run of release 1.2 (``make signoff`` at commit ec56ceb), whose
+partition differs from the first run's only in its far-sink clock buffers,
+missed as well:
+
+.. code-block:: text
+
+   layer     detailed_um  estimate_um      pins_um   flow_fF/um extract_fF/um      flow_pF   extract_pF     diff
+   Metal1        16584.1      27352.8       7603.1      0.07620      0.14136        2.664        2.344   +13.6% FAIL
+   Metal2       327256.6     301356.0     236909.3      0.10603      0.17692       57.070       57.899    -1.4% pass
+   Metal3       404362.5     386316.0        687.9      0.20705      0.19925       80.129       80.569    -0.5% pass
+   Metal4       382055.0     379432.8       1982.9      0.20216      0.20180       77.106       77.099    +0.0% pass
+   Metal5       148115.6     149479.2        314.8      0.17022      0.17122       25.498       25.361    +0.5% pass
+   rc_correlation: total wire capacitance 243.272 pF extracted, 242.467 pF estimated on the global routes (-0.3%)
+   endpoint                                         estimate_ns extract_ns    diff_ns
+   u_phase.position_p6[7]_reg/D                          0.299      0.782     +0.483
+   u_phase.position_p6[8]_reg/D                          0.206      0.581     +0.374
+   u_phase.position_p6[5]_reg/D                          0.651      1.017     +0.366
+   u_phase.position_p6[9]_reg/D                          0.217      0.565     +0.348
+   u_phase.position_p6[6]_reg/D                          0.588      0.926     +0.338
+   u_phase.prefix_p5[395]_reg/D                          0.791      0.525     -0.266
+   rc_correlation: 212 endpoints compared, worst slack 0.020 ns estimated and 0.063 ns extracted, difference from -0.266 to +0.483 ns, 9 beyond 0.225 ns
+   rc_correlation: FAIL (10 misses)
+
+Here the worst endpoints read pessimistic (extracted slack higher), five
+phase positions at P6 by 0.34 to 0.48 ns, and Metal1's ratio is 0.474. The
+row stays in the pending list with this run's figure. Release 1.2 was to
+keep the check no worse than release 1.1's figure, and it does not.
