@@ -262,18 +262,21 @@ derate and the clock pin's slew.
        states the corner and both figures. Routing's extra wire on the leaf
        nets is measured, not assumed.
      - sign-off's clocks check (``clock_slew_ps`` at typical) and the slew
-       check at every corner on the final run of release 1.2
+       check at every corner on the final run of release 1.2: 111.3 ps in
+       the partition and 134.2 ps at the top, no slew over at any corner
    * - P2
      - The partitions' insertion grows 0.36 ns at slow and 0.12 ns at fast,
        while the top's balance chain scales less between corners, so with
        the balance at the fast corner a partition can be clocked up to half
        a stage late at slow. The ``edge_*`` pins keep 0.2 ns beyond 2.7 ns,
        of which the port buffer takes about 0.17 ns.
-     - minor, open
+     - minor, closed
      - Stated in the plan. The balance stays at the fast corner, where hold
        across the boundary binds.
-     - the top's balance report at both corners and flat timing of the
-       ``chN_edge_*`` paths at the slow corner on the final run
+     - the top's balance report and flat timing on the final run of release
+       1.2: the partitions' registers within 0.018 ns of the top's mean at
+       fast and 0.087 to 0.129 ns after it at slow, and the ``chN_edge_*``
+       paths at +3.351 ns of setup at slow
    * - P3
      - The input budget's "insertion difference up to 0.5 ns" is really the
        partition's whole insertion less the offset, about 2.0 ns with the
@@ -303,10 +306,11 @@ derate and the clock pin's slew.
        5% early derate on the deeper tree, about 0.043 ns at fast, so hold
        in ``shift`` could end below zero if the top kept only the 50 ps
        uncertainty there.
-     - minor, open
+     - minor, closed
      - No change before the final run. The scan paths across the boundary
        are timed flat.
-     - flat timing in ``shift`` at the fast corner on the final run
+     - flat timing in ``shift`` at the fast corner on the final run of
+       release 1.2: +0.286 ns of hold from the partitions' ``scan_out``
    * - P7
      - Figures that did not agree: 15% under 46.38 mW is 39.42 mW, not
        39.5 mW; the tree buffers and hold buffers differed between the

@@ -184,28 +184,32 @@ Each release moves the arrivals that the chip balances against. The table
 gives the partition's mean insertion behind its ``clk`` pin as its timing
 views state it, the top's mean ``clk`` arrival at its registers and the port
 skew (the latest or earliest port register against that mean, at the slow
-corner), from sign-off of each run. Release 1.2's column is its first final
-run (commit 799fd3a), which failed sign-off on the partition's port skew.
-Release 1.0's views were not recorded, so its partition column comes from a
-rebuild of its commit on this machine, which reproduced its top figures to
-the picosecond.
+corner), from sign-off of each run. Release 1.2's first final run (commit
+799fd3a) failed sign-off on the partition's port skew, and its figures are
+kept for the trace below. Release 1.0's views were not recorded, so its
+partition column comes from a rebuild of its commit on this machine, which
+reproduced its top figures to the picosecond.
 
-================================== ======================= ======================= =======================
-Figure (ns)                        Release 1.0 (3a1cfc5)   Release 1.1 (5da16b9)   Release 1.2, first run
-                                                                                   (799fd3a)
-================================== ======================= ======================= =======================
-Partition views, slow / typ / fast 1.613 / 1.050 / 0.735   1.670 / 1.090 / 0.763   2.058 / 1.273 / 0.833
-Partition port skew, slow          not recorded            0.292                   0.666
-Top ``clk``, slow / typ / fast     2.820 / 1.793 / 1.230   3.139 / 1.990 / 1.365   3.038 / 1.876 / 1.244
-Top ``pclk``, slow / typ / fast    0.851 / 0.544 / 0.375   0.939 / 0.602 / 0.416   0.812 / 0.509 / 0.343
-Top port skew ``clk``, slow        0.132                   0.171                   0.244
-================================== ======================= ======================= =======================
+================================== ====================== ====================== ====================== ======================
+Figure (ns)                        Release 1.0            Release 1.1            Release 1.2,           Release 1.2
+                                   (3a1cfc5)              (5da16b9)              first run (799fd3a)    (ec56ceb)
+================================== ====================== ====================== ====================== ======================
+Partition views, slow / typ / fast 1.613 / 1.050 / 0.735  1.670 / 1.090 / 0.763  2.058 / 1.273 / 0.833  2.008 / 1.243 / 0.813
+Partition port skew, slow          not recorded           0.292                  0.666                  0.345
+Top ``clk``, slow / typ / fast     2.820 / 1.793 / 1.230  3.139 / 1.990 / 1.365  3.038 / 1.876 / 1.244  2.950 / 1.827 / 1.213
+Top ``pclk``, slow / typ / fast    0.851 / 0.544 / 0.375  0.939 / 0.602 / 0.416  0.812 / 0.509 / 0.343  0.809 / 0.508 / 0.343
+Top port skew ``clk``, slow        0.132                  0.171                  0.244                  0.182
+================================== ====================== ====================== ====================== ======================
 
 Release 1.2 builds both trees of smaller buffers for power (plan, section
-Power). The partition's tree is about 0.39 ns deeper at the slow corner. The
-top's own tree came out 0.10 ns earlier on ``clk`` and 0.13 ns on ``pclk``,
-and the top balances the partitions' registers to its own mean with delay
-stages at their clock pins, so the chip sees the earlier top figures.
+Power). The partition's tree is about 0.34 ns deeper at the slow corner than
+in release 1.1. The top's own tree came out 0.19 ns earlier on ``clk`` and
+0.13 ns on ``pclk``, and the top balances the partitions' registers to its
+own mean with delay stages at their clock pins, so the chip sees the
+earlier top figures. The balance is set at the fast corner, where the
+partitions' registers sit within 0.018 ns of the top's mean, and at the
+slow corner they come 0.087 to 0.129 ns after it (``4_cts_balance.txt`` of
+the top in the final run).
 
 The move between releases 1.0 and 1.1 was traced with that rebuild. With
 the same tools, release 1.0's commit gave 2.820, 1.793 and 1.230 ns on

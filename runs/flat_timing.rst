@@ -204,3 +204,52 @@ The worst flat setup equals the partition's sign-off (+0.059 ns), and the
 worst flat hold (+0.030 ns) lies within 1 ps of both levels' sign-off
 (+0.031 and +0.030 ns). The run also reported 32 drivers without
 parasitics, none of which has a load.
+
+Final run of release 1.2
+------------------------
+
+``make signoff`` at commit ec56ceb passed the check. Its partition and top
+have the smaller clock trees of release 1.2, and the top's balance puts the
+partitions' registers within 0.018 ns of its own mean at the fast corner.
+The check of commit 172ee4d, which also reports the paths from the
+partitions' edge and scan outputs, was run again on that run's databases
+and sign-off results, with these lines among others (hold only, and the
+totals):
+
+.. code-block:: text
+
+   flat_timing: views func slow boundary into_partitions hold_slack_ns 0.407 (scan_in[15] to u_channel3/scan_in[3])
+   flat_timing: views func slow boundary from_status hold_slack_ns 0.920 (u_channel0/status_collision to g_broadcast[0].u_broadcast.collision_reg/D)
+   flat_timing: views func fast boundary into_partitions hold_slack_ns 0.155 (scan_in[15] to u_channel3/scan_in[3])
+   flat_timing: views func fast boundary from_status hold_slack_ns 0.318 (u_channel0/status_collision to g_broadcast[0].u_broadcast.collision_reg/D)
+   flat_timing: func slow setup 0.063 ns hold 0.162 ns
+   flat_timing: func fast boundary into_partitions hold_slack_ns 0.115 (g_broadcast[1].u_broadcast.table_index[2]_reg/Q to u_channel1/u_tables.address[2]_reg/D)
+   flat_timing: func fast boundary from_status hold_slack_ns 0.316 (u_channel0/u_output.status_collision_reg/Q to g_broadcast[0].u_broadcast.collision_reg/D)
+   flat_timing: func fast boundary from_edges hold_slack_ns 0.164 (u_channel2/u_output.edge_fine_delay[55]_reg/Q to ch2_edge_fine_delay[55])
+   flat_timing: func fast boundary from_scan hold_slack_ns 0.286 (u_channel3/u_phase.prefix_p5[381]_reg/Q to scan_out[14])
+   flat_timing: func fast setup 2.747 ns hold 0.030 ns
+   flat_timing: shift slow setup 2.530 ns hold 0.162 ns
+   flat_timing: shift fast boundary into_partitions hold_slack_ns 0.115 (g_broadcast[1].u_broadcast.table_index[2]_reg/Q to u_channel1/u_tables.address[2]_reg/D)
+   flat_timing: shift fast boundary from_status hold_slack_ns 0.316 (u_channel0/u_output.status_collision_reg/Q to g_broadcast[0].u_broadcast.collision_reg/D)
+   flat_timing: shift fast boundary from_edges hold_slack_ns 0.164 (u_channel2/u_output.edge_fine_delay[55]_reg/Q to ch2_edge_fine_delay[55])
+   flat_timing: shift fast boundary from_scan hold_slack_ns 0.286 (u_channel3/u_phase.prefix_p5[381]_reg/Q to scan_out[14])
+   flat_timing: shift fast setup 5.729 ns hold 0.030 ns
+   flat_timing: PASS
+
+================================= ============= ============= =============
+Boundary hold, fast corner (ns)   Views         Flat          Views - flat
+================================= ============= ============= =============
+Into the partitions, release 1.1  +0.192        +0.148        +0.044
+Into the partitions, release 1.2  +0.155        +0.115        +0.040
+From ``status_*``, release 1.1    +0.248        +0.265        -0.017
+From ``status_*``, release 1.2    +0.318        +0.316        +0.002
+================================= ============= ============= =============
+
+The views still read hold into the partitions about 0.04 ns better than
+flat timing, inside the 0.15 ns that the top's hold repair keeps. The
+partitions' edge outputs have +3.351 ns of setup at the slow corner and
++0.164 ns of hold at the fast one, and their scan outputs +0.286 ns of hold
+at the fast corner in ``shift``. The worst flat setup equals the
+partition's sign-off (+0.063 ns) and the worst flat hold (+0.030 ns) the
+partition's (+0.030 ns). The run reported 32 drivers without parasitics,
+none of which has a load.

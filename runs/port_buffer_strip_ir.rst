@@ -200,3 +200,23 @@ that run's own top and sign-off maps:
 
 The strip's drops equal release 1.0's, since the partitions' change lies
 inside their outline and the top's grid is unchanged.
+
+Final run of release 1.2
+------------------------
+
+``make strip-ir`` in the final run (``make signoff`` at commit ec56ceb), on
+that run's own top and sign-off maps:
+
+.. code-block:: text
+
+   strip_ir: strip (4.80 7.56) to (3024.96 30.00) um under 4 partitions, supply 1.20 V, share 1.5%
+   strip_ir: VDD 118 vias onto Metal1 rails at 59 places along the strip, longest rail without one 51.38 um
+   strip_ir: VSS 180 vias onto Metal1 rails at 60 places along the strip, longest rail without one 50.37 um
+   strip_ir: VDD 4501 of 44398 nodes in the strip, whole top's worst drop 0.529 mV (0.044%)
+   strip_ir: pass VDD worst drop in the strip 0.040 mV (0.0033%, share 1.5%) at FILLER_0_0 Metal1 (6.72 11.34), beside the partitions, 49.5 um from a via
+   strip_ir: VSS 4501 of 44395 nodes in the strip, whole top's worst drop 1.412 mV (0.118%)
+   strip_ir: pass VSS worst drop in the strip 0.036 mV (0.0030%, share 1.5%) at FILLER_0_451 Metal1 (221.76 7.56), under u_channel0, 22.5 um from a via
+   strip_ir: PASS
+
+The strip's drop is as in release 1.1, since its rails, vias and port
+buffers did not change.

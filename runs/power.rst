@@ -484,16 +484,16 @@ the tree's repair (setup at slow, hold at fast).
 
 Partition, 2,494 registers below the datapath gate:
 
-===== ====== ========== ====== ======== ========= ========== ============== ===============
-Trial Leaf   Trunk      Root   Spacing  Estimate  Clock      Insertion (ns) Setup/hold (ns)
-                                        (mW)      (mW)
-===== ====== ========== ====== ======== ========= ========== ============== ===============
-1.1   buf_16 buf_16     buf_16 100 um   45.1      12.6       1.650 / 0.731  +0.103 / +0.044
-a     buf_4  buf_4, 8   buf_8  100 um   38.5      6.13       1.723 / 0.740  +0.140 / +0.044
-b     buf_2  buf_2, 4, 8 buf_8 100 um   37.8      5.50       1.729 / 0.743  +0.125 / +0.040
-c     buf_2  buf_2, 4   buf_8  100 um   37.2      4.86       2.185 / 0.918  +0.035 / +0.044
-d     buf_2  buf_2, 4   buf_8  150 um   37.3      5.05       2.013 / 0.849  +0.150 / +0.047
-===== ====== ========== ====== ======== ========= ========== ============== ===============
+===== ====== =========== ====== ======= ======== ===== ============== ===============
+Trial Leaf   Trunk       Root   Spacing Estimate Clock Insertion (ns) Setup/hold (ns)
+                                        (mW)     (mW)
+===== ====== =========== ====== ======= ======== ===== ============== ===============
+1.1   buf_16 buf_16      buf_16 100 um  45.1     12.6  1.650 / 0.731  +0.103 / +0.044
+a     buf_4  buf_4, 8    buf_8  100 um  38.5     6.13  1.723 / 0.740  +0.140 / +0.044
+b     buf_2  buf_2, 4, 8 buf_8  100 um  37.8     5.50  1.729 / 0.743  +0.125 / +0.040
+c     buf_2  buf_2, 4    buf_8  100 um  37.2     4.86  2.185 / 0.918  +0.035 / +0.044
+d     buf_2  buf_2, 4    buf_8  150 um  37.3     5.05  2.013 / 0.849  +0.150 / +0.047
+===== ====== =========== ====== ======= ======== ===== ============== ===============
 
 The tree builder takes the last buffer of its list for every buffer above
 the leaves, so trial b still built its trunk of ``sg13g2_buf_8``. In trials
@@ -504,17 +504,17 @@ typical corner is 105 ps, against sign-off's limit of 150 ps.
 
 Top, 2,454 registers, most of them below 20 clock gates:
 
-===== ====== ========== ====== ======== ======== ====== ============== =============== ============
-Trial Leaf   Trunk      Root   Spacing  Estimate Clock  Insertion (ns) Setup/hold (ns) Hold buffers
+===== ====== =========== ====== ======= ======== ===== ============== =============== ============
+Trial Leaf   Trunk       Root   Spacing Estimate Clock Insertion (ns) Setup/hold (ns) Hold buffers
                                         (mW)     (mW)
-===== ====== ========== ====== ======== ======== ====== ============== =============== ============
-1.1   buf_16 buf_16     buf_16 100 um   17.0     9.66   2.965 / 1.308  -0.058 / +0.038 625
-t1    buf_2  buf_2, 4   buf_8  150 um   stopped                                        1,916+
-t2    buf_4  buf_4, 8   buf_16 100 um   14.6     7.14   3.287 / 1.425  -0.018 / +0.048 1,775
-t3    buf_2  buf_2, 4, 8 buf_16 100 um  stopped                                        1,962+
-t4    buf_4  buf_4, 8   buf_8  100 um   13.1     5.67   3.201 / 1.372  -0.092 / +0.050 1,662
-t5    buf_4  buf_4, 8   buf_8  150 um   12.2     4.90   3.139 / 1.340  -0.102 / +0.050 1,121
-===== ====== ========== ====== ======== ======== ====== ============== =============== ============
+===== ====== =========== ====== ======= ======== ===== ============== =============== ============
+1.1   buf_16 buf_16      buf_16 100 um  17.0     9.66  2.965 / 1.308  -0.058 / +0.038 625
+t1    buf_2  buf_2, 4    buf_8  150 um  stopped                                       1,916+
+t2    buf_4  buf_4, 8    buf_16 100 um  14.6     7.14  3.287 / 1.425  -0.018 / +0.048 1,775
+t3    buf_2  buf_2, 4, 8 buf_16 100 um  stopped                                       1,962+
+t4    buf_4  buf_4, 8    buf_8  100 um  13.1     5.67  3.201 / 1.372  -0.092 / +0.050 1,662
+t5    buf_4  buf_4, 8    buf_8  150 um  12.2     4.90  3.139 / 1.340  -0.102 / +0.050 1,121
+===== ====== =========== ====== ======= ======== ===== ============== =============== ============
 
 Trials t1 and t3 found 663 and 769 hold misses after the tree and stopped in
 hold repair when the buffer count reached its limit (RSZ-0060). The tree
@@ -536,22 +536,21 @@ in one development run (about 1 h 20 min, against 2 h for release 1.1,
 since detailed routing took 20 minutes and one ECO round closed it) and
 signed off on its own:
 
-================================= ============ =========================
-Figure                            Release 1.1  Commit 743d147, development
-================================= ============ =========================
-``power_mw``                      46.376       38.577
-``clock_power_mw``                12.655       5.091
-``sequential_power_mw``           17.696       17.433
-``combinational_power_mw``        8.572        8.602
-``macro_power_mw``                7.453        7.452
-setup / hold (ns)                 +0.059 /     +0.060 / +0.017
-                                  +0.031
-``clock_latency_ns``              1.782        2.063
-``clock_slew_ps`` (typical)       48           109
-``port_skew_ns``                  0.292        0.551
-views' mean insertion, slow /     1.670 /      1.969 / 1.219 / 0.799
-typical / fast (ns)               1.090 / 0.763
-================================= ============ =========================
+=========================== ===================== ===========================
+Figure                      Release 1.1           Commit 743d147, development
+=========================== ===================== ===========================
+``power_mw``                46.376                38.577
+``clock_power_mw``          12.655                5.091
+``sequential_power_mw``     17.696                17.433
+``combinational_power_mw``  8.572                 8.602
+``macro_power_mw``          7.453                 7.452
+setup / hold (ns)           +0.059 / +0.031       +0.060 / +0.017
+``clock_latency_ns``        1.782                 2.063
+``clock_slew_ps`` (typical) 48                    109
+``port_skew_ns``            0.292                 0.551
+views' mean insertion,      1.670 / 1.090 / 0.763 1.969 / 1.219 / 0.799
+slow / typical / fast (ns)
+=========================== ===================== ===========================
 
 Sign-off passed 28 of its 30 checks. The record check failed only on the
 figures that the release run rewrites (power, cell area and the endpoints
@@ -577,17 +576,17 @@ The first final run of release 1.2 (commit 799fd3a, run record "Release
 the partition were rebuilt from that run's placed database (the third from
 its floorplan) and signed off on their own:
 
-======= ================================================ ========= ========= =============== ==============================
-Variant Far-sink buffer, status registers                Port skew Power     Setup / hold    Sign-off misses
-                                                         (ns)      (mW)      (ns)
-======= ================================================ ========= ========= =============== ==============================
-799fd3a ``sg13g2_buf_4`` fed from the leaf's input       0.666     38.565    +0.051 / +0.010 clocks
-X       ``sg13g2_buf_8`` below the leaf, at the sinks    0.345     38.575    +0.063 / +0.030 none but record
-Y       as X, placed halfway to the leaf                 0.341     38.546    +0.052 / +0.023 none but record
-P       as X, status registers fixed beside their pins   passed    \-        \-               electrical: 64.52 fF on
-                                                                                             ``u_deskew`` ``A_DOUT[20]``
-                                                                                             against 64 fF
-======= ================================================ ========= ========= =============== ==============================
+======= ============================================== ========= ====== =============== ===========================
+Variant Far-sink buffer, status registers              Port skew Power  Setup / hold    Sign-off misses
+                                                       (ns)      (mW)   (ns)
+======= ============================================== ========= ====== =============== ===========================
+799fd3a ``sg13g2_buf_4`` fed from the leaf's input     0.666     38.565 +0.051 / +0.010 clocks
+X       ``sg13g2_buf_8`` below the leaf, at the sinks  0.345     38.575 +0.063 / +0.030 none but record
+Y       as X, placed halfway to the leaf               0.341     38.546 +0.052 / +0.023 none but record
+P       as X, status registers fixed beside their pins passed    \-     \-              electrical: 64.52 fF on
+                                                                                        ``u_deskew`` ``A_DOUT[20]``
+                                                                                        against 64 fF
+======= ============================================== ========= ====== =============== ===========================
 
 The record check fails in every development run, because the run record
 still holds release 1.1's figures until a release run rewrites it. Variant
@@ -596,6 +595,18 @@ X is release 1.1's far-sink rule with the partition's new tree, and was kept
 net then came out 0.5 fF over its limit at the slow corner, which the
 flow's ECO round did not report. Why the flow and sign-off differ on that
 net has not been traced yet.
+
+Final run of release 1.2
+------------------------
+
+The final run of release 1.2 (commit ec56ceb, run record "Release 1.2")
+rebuilt variant X's partition from an empty ``build/`` and gave its figures
+again: 38.575 mW, port skew 0.345 ns, setup +0.063 ns and hold +0.030 ns
+(after a second ECO round). The top came to 166.702 mW. Both levels signed
+off, and the record holds the power by class before and after at both
+levels. Against release 1.1 the partition saves 7.80 mW, of which the clock
+tree gives 7.51 mW, and the top 35.94 mW, of which the partitions give
+31.20 mW and the top's own tree 4.71 mW.
 
 Trace of the top's clock arrival
 --------------------------------

@@ -29,6 +29,11 @@ top, release 1          sign-off PASS   +0.101   0.000    +0.030    0         0 
 partition, release 1.1  sign-off PASS   +0.059   0.000    +0.031    0         0     379,157    release.rst
 top, release 1.1        sign-off PASS   +0.081   0.000    +0.030    0         0     283,623    release.rst
 power by class, 1.1     sign-off power  -        -        -         -         -     -          power.rst
+partition, 1.2 first    sign-off FAIL   +0.051   0.000    +0.010    0         0     363,285    release.rst
+top, 1.2 first          sign-off FAIL   +0.068   0.000    +0.000    0         0     256,289    release.rst
+partition, release 1.2  sign-off PASS   +0.063   0.000    +0.030    0         0     362,176    release.rst
+top, release 1.2        sign-off PASS   +0.071   0.000    +0.033    0         0     256,044    release.rst
+power by class, 1.2     sign-off power  -        -        -         -         -     -          release.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -52,3 +57,11 @@ run of release 1.0, one ``make signoff`` from a clean clone of commit 3a1cfc5
 (``runs/release.rst``). Partition and top "release 1.1" are the final run of
 release 1.1, one ``make signoff`` from a clean clone of commit 5da16b9, with a
 diode beside each of the partition's table inputs (same record).
+
+Partition and top "1.2 first" are the first final run of release 1.2, one
+``make signoff`` from a clean clone of commit 799fd3a with both clock trees
+built of smaller buffers. The partition failed sign-off on one port
+register's clock skew, and the top only on the partition's verdict; its
+hold was +0.000055 ns. Partition and top "release 1.2" are the final run of
+release 1.2, one ``make signoff`` from a clean clone of commit ec56ceb,
+with the far-sink clock buffers back below their leaf.

@@ -263,3 +263,20 @@ own rebuilt databases:
 
 The chains are as in release 1.0: 656, 657, 656 and 659 flops in the
 partition, and 790, 790, 788 and 86 (on ``pclk``) in the top's own chains.
+
+Final run of release 1.2
+------------------------
+
+``make signoff`` at commit ec56ceb shifted every chain of both levels on
+its own rebuilt databases, with the smaller clock trees of release 1.2:
+
+.. code-block:: text
+
+   scan_shift: PASS (4 chains, 2628 flops, 723 cycles, 1035429 flop checks)
+   scan_shift: chain 16 length 790 in the report, 790 at scan_out, 0 flop mismatches
+   scan_shift: chain 17 length 790 in the report, 790 at scan_out, 0 flop mismatches
+   scan_shift: chain 18 length 788 in the report, 788 at scan_out, 0 flop mismatches
+   scan_shift: chain 19 length 86 in the report, 86 at scan_out, 0 flop mismatches
+   scan_shift: PASS (20 chains, 12966 flops, 854 cycles, 6675007 flop checks)
+
+The chains are as in release 1.1.

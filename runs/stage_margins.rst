@@ -2,8 +2,10 @@ Stage margins
 =============
 
 Each block's setup file carries a setup margin for every stage that repairs
-timing. Both ``edge_channel`` and ``baobab_tg`` use 0.30 ns at placement,
-0.15 ns after the clock tree and 0.05 ns after global routing. The statement
+timing. Both ``edge_channel`` and ``baobab_tg`` use 0.30 ns at placement
+and 0.15 ns after the clock tree. After global routing the top keeps
+0.05 ns and the partition 0.20 ns, for its P6 sums' estimate error (since
+commit c7e89c3). The statement
 of work asks that no endpoint that met its placement margin fails at
 sign-off. ``make stage-margins BLOCK=edge_channel`` (or ``BLOCK=baobab_tg``)
 runs ``scripts/stage_margins.tcl`` on copies of the block's databases in
@@ -268,3 +270,24 @@ level that met its placement margin fails at sign-off. After detailed
 routing 17 of the partition's endpoints were short of the 0.20 ns route
 margin (worst -0.097 ns, before the ECO rounds), and every endpoint passes
 at sign-off (worst +0.059 ns).
+
+Final run of release 1.2
+------------------------
+
+``make signoff`` at commit ec56ceb ran the check at both levels. Placement
+assumed the clock-gate advance of 1.65 ns that the plan derives for the
+smaller tree (section Power), and no endpoint that met its placement margin
+fails at sign-off:
+
+.. code-block:: text
+
+   stage  margin_ns endpoints met_margin   failing   missing worst_final_ns needed_ns
+   place      0.300      5787      5786         0         0          0.063 any
+   cts        0.150      5787      5787         0         0          0.063 any
+   route      0.200      5787      5779         0         0          0.063 any
+   stage  margin_ns endpoints met_margin   failing   missing worst_final_ns needed_ns
+   place      0.300      7354      7354         0         0          0.071 any
+   cts        0.150      7354      7354         0         0          0.071 any
+   route      0.050      7354      7354         0         0          0.071 any
+
+The first block is the partition, the second the top.

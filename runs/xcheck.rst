@@ -147,3 +147,12 @@ check passed on both rebuilt netlists, again without the RTL:
    gate_channel: xcheck edge_channel: PASS (64 cycles checked)
    gate_top: xcheck baobab_tg: PASS (136 cycles checked, 3 APB accesses)
    xcheck: PASS (netlists only, RTL not simulated for 2 of 2 benches)
+
+On the final run of release 1.2 (``make signoff`` at commit ec56ceb) the
+check passed on both rebuilt netlists, again without the RTL:
+
+.. code-block:: text
+
+   gate_channel: xcheck edge_channel: PASS (64 cycles checked)
+   gate_top: xcheck baobab_tg: PASS (136 cycles checked, 3 APB accesses)
+   xcheck: PASS (netlists only, RTL not simulated for 2 of 2 benches)
