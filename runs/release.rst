@@ -1,3 +1,239 @@
+Release 1.2
+===========
+
+Release 1.2 lowers the power of both levels by 15% or more on the same
+workload, clock and outline, by building both clock trees of smaller
+buffers (plan, section Power; run record "Power"). It rests on one ``make
+signoff`` from a clean clone of commit ec56ceb, with ``build/`` empty,
+started at 01:14 and ended at 04:11 (UTC) after 2 hours 57 minutes, on this
+machine's 15 cores with four threads a stage. Against the first final run below, that commit puts the
+far-sink clock buffers back below their leaf as ``sg13g2_buf_8`` (commit
+e98a80c), and the rest of its changes since commit 799fd3a are records.
+The run rebuilt both levels to GDS, wrote the partition's views, ran
+``signoff run`` at both levels with ``--record`` and then every own check
+and ``make handoff``. Commits after ec56ceb change only documents, records,
+the pending list and the flat timing check's report (commit 172ee4d, two
+more boundary groups, which was run again on this run's databases).
+
+What ran
+--------
+
+.. code-block:: text
+
+   === partition to GDS: pass
+   === partition views: pass
+   === top to GDS: pass
+   SIGNOFF PASS edge_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   === sign-off edge_channel: pass
+   SIGNOFF PASS baobab_tg: 30 passed; not applicable: frozen, rebuilt, faults, record
+   === sign-off baobab_tg: pass
+   xcheck: PASS (netlists only, RTL not simulated for 2 of 2 benches)
+   === four-state check: pass
+   scan_shift: PASS (4 chains, 2628 flops, 723 cycles, 1035429 flop checks)
+   === scan shift, partition: pass
+   scan_shift: PASS (20 chains, 12966 flops, 854 cycles, 6675007 flop checks)
+   === scan shift, top: pass
+   flat_timing: PASS
+   === flat timing: pass
+   rc_correlation: FAIL (10 misses)
+   === RC correlation: FAIL
+   stage_margins: PASS
+   === stage margins, partition: pass
+   stage_margins: PASS
+   === stage margins, top: pass
+   utilisation: PASS
+   === utilisation, partition: pass
+   utilisation: PASS
+   === utilisation and channels, top: pass
+   strip_ir: PASS
+   === port-buffer strip IR: pass
+   antenna: edge_channel: 0 items, 0 gates over the kit's limit, 0 more than 10% over
+   antenna: PASS edge_channel
+   === antennas, strict deck, partition: pass
+   antenna: baobab_tg: 0 items, 0 gates over the kit's limit, 0 more than 10% over
+   antenna: PASS baobab_tg
+   === antennas, strict deck, top: pass
+   handoff: build/handoff/edge_channel/manifest.tsv, 11 views from commit ec56ceb4b52bf974d00f7359ba7e0f51d5d21f9a (dirty, 2 changed or untracked files: runs/signoff.csv signoff.log)
+   handoff: build/handoff/baobab_tg/manifest.tsv, 11 views from commit ec56ceb4b52bf974d00f7359ba7e0f51d5d21f9a (dirty, 2 changed or untracked files: runs/signoff.csv signoff.log)
+   === hand-off views: pass
+   make signoff: 1 steps failed
+
+The one failed step is RC correlation (below). The hand-off manifests call
+the checkout dirty only for the run record that sign-off rewrote and the
+run's own log.
+
+The partition took two ECO rounds (the first ended at -0.003 ns of hold on
+a table input, the second at +0.030 ns) and the top one (+0.033 ns).
+
+Both levels
+-----------
+
+=============================== =============== =============== =============== ===============
+Figure                          edge_channel    edge_channel    baobab_tg       baobab_tg
+                                release 1.1     release 1.2     release 1.1     release 1.2
+=============================== =============== =============== =============== ===============
+Power (mW)                      46.376          38.575 (-16.8%) 202.642         166.702 (-17.7%)
+Clock power (mW)                12.655          5.144           9.553           4.844
+Sequential power (mW)           17.696          17.441          5.817           5.764
+Combinational power (mW)        8.572           8.537           1.643           1.669
+Macro power (mW)                7.453           7.453           185.630         154.425
+Setup slack, every corner (ns)  +0.059          +0.063          +0.081          +0.071
+Hold slack, every corner (ns)   +0.031          +0.030          +0.030          +0.033
+Cell area (um2)                 379,157         362,176         283,623         256,044
+Wire length (um)                1,304,430       1,278,458       1,072,110       1,042,720
+Mean clock arrival, slow (ns)   1.782           2.096           3.139           2.950
+Port skew, slow (ns)            0.292           0.345           0.171           0.182
+Clock-pin slew, typical (ps)    48.0            111.3           58.9            134.2
+=============================== =============== =============== =============== ===============
+
+Every other figure of the record is as in release 1.1: die areas 844,959
+and 4,545,000 um2, latency 9 cycles, vector and word rate 1.0, 11,573 and
+14,709 timed endpoints, 12,876 and 5,723 synthesised cells. The sign-off
+figures are in ``runs/signoff.csv``, which the run rewrote.
+
+Power by class
+--------------
+
+From ``scripts/power_classes.tcl`` on sign-off's per-instance power, which
+adds up to sign-off's total at both levels (38.5752 and 166.7019 mW).
+Release 1.1's column comes from its final run (run record "Power").
+
+================================ ============ ============ ============ ============
+Class (mW)                       edge_channel edge_channel baobab_tg    baobab_tg
+                                 release 1.1  release 1.2  release 1.1  release 1.2
+================================ ============ ============ ============ ============
+Clock tree                       12.645       5.136        9.501        4.794
+Clock gates                      0.009        0.008        0.052        0.049
+Registers                        17.696       17.441       5.817        5.764
+SRAMs                            7.453        7.453        0.125        0.125
+Partitions                       \-           \-           185.505      154.301
+Repair buffers                   3.561        3.491        0.744        0.742
+Hold buffers                     0.081        0.154        0.181        0.217
+Logic by unit                    4.930        4.893        0.717        0.709
+Total                            46.376       38.575       202.642      166.702
+================================ ============ ============ ============ ============
+
+The clock tree class fell by 7.51 mW in the partition and 4.71 mW at the
+top, and the partitions' own saving gives the top 31.2 mW more. The
+partition's tree is 550 cells (327 ``sg13g2_buf_2`` leaves, 68
+``sg13g2_buf_4`` and 155 ``sg13g2_buf_8``) against 552 ``sg13g2_buf_16``,
+and the top's 1,049 cells (87 ``sg13g2_buf_4``, 962 ``sg13g2_buf_8``)
+against 1,089 ``sg13g2_buf_16``. Hold buffers grew from 512 to 684 in the
+partition and from 1,011 to 1,485 at the top, for 0.07 and 0.04 mW. Registers, logic and repair buffers barely
+moved, as the plan expected.
+
+Worst paths and congestion
+--------------------------
+
+Sign-off's worst paths in function mode, setup at slow_1p08V_125C and hold
+at fast_1p32V_m40C, and the global router's final congestion report (no
+overflow on any layer at either level):
+
+.. code-block:: text
+
+   edge_channel setup +0.063  level_p2[12]_reg -> u_offset.own[254]_reg
+   edge_channel hold  +0.030  u_tables.staged_data[1]_reg -> u_tables.u_deskew.u_macro
+   baobab_tg    setup +0.071  u_registers.ssc_step[0]_reg -> u_ssc.offset[3]_reg
+   baobab_tg    hold  +0.033  u_vector_fifo.g_prefetch[0].data[133]_reg -> u_vector_fifo.g_prefetch[3].data[133]_reg
+
+   edge_channel  Metal1 19.34%  Metal2 62.68%  Metal3 49.31%  Metal4 48.81%  Metal5 13.92%  total 37.26%, overflow 0
+   baobab_tg     Metal1 13.81%  Metal2 22.97%  Metal3 36.86%  Metal4  5.18%  Metal5 21.44%  total 19.95%, overflow 0
+
+The partition's worst setup now ends in the offset unit's own offsets (the
+phase loop into P6 in release 1.1), and its worst hold is a table input,
+which the ECO rounds hold at the 0.03 ns margin.
+
+Layout
+------
+
+.. image:: edge_channel_route8.png
+   :width: 300
+
+.. image:: top_route6.png
+   :width: 600
+
+The partition and the top after their final stage, with the top supply
+layers hidden; ``top_overview.png`` is the README's picture of the same top.
+Utilisation of the partition's core is 61.3% after routing (55.8% at the
+floorplan), the top's 87.5% with its macros.
+
+Own checks
+----------
+
+=============================== =============================================== =======
+Check                           Final run                                       Verdict
+=============================== =============================================== =======
+Four-state                      both netlists, every control output known       pass
+Scan shift, partition           4 chains, 2,628 flops                           pass
+Scan shift, top                 20 chains, 12,966 flops                         pass
+Flat timing                     setup +0.063 ns (slow), hold +0.030 ns (fast)   pass
+Boundary hold, flat / views     into partitions +0.115 / +0.155 ns (fast);      pass
+                                from status +0.316 / +0.318 ns (fast)
+RC correlation                  Metal1 +13.6%, others within 1.4%; 9 of 212     FAIL
+                                endpoints beyond 225 ps
+Stage margins, partition        5,786 of 5,787 met 0.30 ns at placement, none   pass
+                                fails at sign-off
+Stage margins, top              7,354 of 7,354 met 0.30 ns, none fails          pass
+Utilisation, partition          cell density 0.532 outside the tables           pass
+Utilisation and channels, top   partitions 30 um up, four rows, 29.76 um        pass
+                                channels
+Port-buffer strip IR            0.040 mV VDD, 0.036 mV VSS (share 1.5%)         pass
+Antennas, strict deck           0 items at either level                         pass
+=============================== =============================================== =======
+
+The stage margins were checked with the clock-gate advance of 1.65 ns that
+the plan re-derived for the new tree. The flat timing check of commit
+172ee4d, run again on this run's databases, adds the partitions' edge and
+scan outputs:
+
+.. code-block:: text
+
+   flat_timing: func slow boundary from_edges setup_slack_ns 3.351 (u_channel1/u_output.edge_drive[15]_reg/Q to ch1_edge_drive[15])
+   flat_timing: func fast boundary from_edges hold_slack_ns 0.164 (u_channel2/u_output.edge_fine_delay[55]_reg/Q to ch2_edge_fine_delay[55])
+   flat_timing: func fast boundary from_scan hold_slack_ns 0.286 (u_channel3/u_phase.prefix_p5[381]_reg/Q to scan_out[14])
+   flat_timing: shift fast boundary from_edges hold_slack_ns 0.164 (u_channel2/u_output.edge_fine_delay[55]_reg/Q to ch2_edge_fine_delay[55])
+   flat_timing: shift fast boundary from_scan hold_slack_ns 0.286 (u_channel3/u_phase.prefix_p5[381]_reg/Q to scan_out[14])
+
+What failed
+-----------
+
+RC correlation missed again, and came out worse than its pending row
+(Metal1 +8.2% and 4 of 211 endpoints in release 1.1):
+
+.. code-block:: text
+
+   Metal1        16584.1      27352.8       7603.1      0.07620      0.14136        2.664        2.344   +13.6% FAIL
+   Metal2       327256.6     301356.0     236909.3      0.10603      0.17692       57.070       57.899    -1.4% pass
+   Metal3       404362.5     386316.0        687.9      0.20705      0.19925       80.129       80.569    -0.5% pass
+   Metal4       382055.0     379432.8       1982.9      0.20216      0.20180       77.106       77.099    +0.0% pass
+   Metal5       148115.6     149479.2        314.8      0.17022      0.17122       25.498       25.361    +0.5% pass
+   rc_correlation: 212 endpoints compared, worst slack 0.020 ns estimated and 0.063 ns extracted, difference from -0.266 to +0.483 ns, 9 beyond 0.225 ns
+
+The run record "RC correlation on the routed partition" traces the cause on
+the first final run: the data paths' error from one capacitance per layer,
+as in every release, now with a wider clock term from the smaller tree
+buffers (spread 0.039 ns against 0.014 ns), which pushed phase bits that
+sat just inside the limit over it. Metal1 follows its ratio of detailed to
+estimated length, 0.474 here against the 0.550 of its calibration. A layer
+RC regenerated on the first final run's database did not bring the
+endpoints within the limit on either release's database, so the layer RC
+was kept. The item stays in ``signoff/pending`` with this run's figure.
+Release 1.2 was to hold it no worse than that row, and it does not, though
+earlier final runs spread as widely (16 endpoints in release 1.0).
+
+Release sign-off
+----------------
+
+.. code-block:: text
+
+   signoff run signoff/edge_channel.toml --release
+   SIGNOFF PASS edge_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/baobab_tg.toml --release
+   SIGNOFF PASS baobab_tg: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both ran on this run's build, each with an output folder of its own, after
+the run had rewritten the run record. The release bars hold at both levels.
+
 Release 1.2, first final run
 ============================
 

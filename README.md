@@ -12,73 +12,72 @@ into transition, level, drive enable and 7-bit fine delay for its serializer.
 
 ![The top: four partitions (blue), three FIFO SRAMs (magenta) and the top's own cells (yellow)](runs/top_overview.png)
 
-**Status: release 1.1, both levels signed off; release 1.2 (power) under
-way.** One `make signoff` from a clean clone of commit 5da16b9 rebuilt both
-levels to GDS and ended `SIGNOFF PASS edge_channel` (29 checks) and
-`SIGNOFF PASS baobab_tg` (30 checks), with both die-area goals met. Flat
-timing, stage margins, utilisation and channels, scan shift, the four-state
-check, the port-buffer strip's IR drop and the stricter antenna deck pass on
-it. One of the project's own checks fails and stands in `signoff/pending`:
-RC correlation (third attempt, Metal1 +8.2% and 4 of 211 endpoints beyond
-225 ps). The RTL is frozen at commit 2d7aff9.
+**Status: release 1.2, both levels signed off.** One `make signoff` from a
+clean clone of commit ec56ceb rebuilt both levels to GDS and ended `SIGNOFF
+PASS edge_channel` (29 checks) and `SIGNOFF PASS baobab_tg` (30 checks),
+with both power goals and both die-area goals met. Flat timing, stage
+margins, utilisation and channels, scan shift, the four-state check, the
+port-buffer strip's IR drop and the stricter antenna deck pass on it. One
+of the project's own checks fails and stands in `signoff/pending`: RC
+correlation (Metal1 +13.6% and 9 of 212 endpoints beyond 225 ps), worse
+than in release 1.1. The RTL is frozen at commit 2d7aff9.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 must take 15% less power at both levels on the same workload,
-clock and outline: at most 39.5 mW for the partition and 172.0 mW for the
-top, against 46.4 mW and 202.6 mW in release 1.1. Both clock trees are now
-built of smaller buffers (the plan's section Power and the run record
-[Power](runs/power.rst)), and both outlines are fixed figures that the
-floorplan and the target check hold. The first final run, one `make
-signoff` from a clean clone of commit 799fd3a, met both power goals
-(38.57 mW and 166.58 mW, 16.8% and 17.8% under release 1.1) but failed the
-partition's sign-off on port skew: `status_busy_reg` was clocked 0.666 ns
-after the mean at the slow corner, against 0.5 ns
-([release record](runs/release.rst)). RC correlation also came out worse
-than its pending row (Metal1 +19.0%, 12 of 215 endpoints beyond 225 ps). The
-fix puts the far-sink clock buffer back below its leaf as in release 1.1
-(commit e98a80c). A development run of the partition with it passed every
-sign-off check but the run record, which only a release run rewrites (port
-skew 0.345 ns, 38.58 mW). The release's final run is still to come, and
-release 1.1 stays the signed-off release until then.
+Release 1.2 is commit ec56ceb, and its figures come from the final run
+recorded in [the release record](runs/release.rst): one `make signoff` from
+a clean clone of that commit with `build/` empty. It takes 16.8% less power
+in the partition (38.575 mW against 46.376 mW) and 17.7% less at the top
+(166.702 mW against 202.642 mW) on the same workload, clock and outline,
+under the goals of 39.5 mW and 172.0 mW. Both clock trees are built of
+smaller buffers: `sg13g2_buf_2` leaves, an `sg13g2_buf_4` trunk and an
+`sg13g2_buf_8` root in the partition, `sg13g2_buf_4` and `sg13g2_buf_8` at
+the top, in place of `sg13g2_buf_16` throughout, which cut clock power from
+12.65 to 5.14 mW and from 9.55 to 4.84 mW. Both outlines are now fixed
+figures that the floorplan and the target check hold. The plan's section
+Power gives each measure and its cost, the run record
+[Power](runs/power.rst) the analysis by class, and the integration notes
+the new clock insertion figures. Commits after ec56ceb change only
+documents, records, the pending list and the flat timing check's report.
+`signoff run --release` on both levels of that build: `SIGNOFF PASS
+edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31 passed`.
 
-## Release 1.1
+Release 1.2 was to hold every other figure of release 1.1, and one it does
+not: RC correlation came out worse than its pending row (Metal1 +13.6%
+against +8.2%, 9 of 212 endpoints beyond 225 ps against 4 of 211). The
+smaller tree widened the clock term of the estimate's error, and a layer RC
+fitted again did not bring the endpoints within the limit
+([RC correlation](runs/rc_correlation.rst)).
 
-Release 1.1 is commit 5da16b9, and its figures come from the final run
-recorded in [the release record](runs/release.rst): one `make signoff` from a
-clean clone of that commit with `build/` empty. Against release 1.0 it adds a
-diode beside each input of the partition's tables that a cell drives, which
-clears the two nets that the stricter antenna deck found. Commits after
-5da16b9 change only documents, records and the pending list. `signoff run
---release` on both levels of that build: `SIGNOFF PASS edge_channel: 30
-passed` and `SIGNOFF PASS baobab_tg: 31 passed`. Release 1.0 (commit
-3a1cfc5) stays in the same record.
+A first final run, of commit 799fd3a, failed the partition's sign-off on
+one port register's clock skew (0.666 ns against 0.5 ns), and stays in the
+release record beside the fix. Release 1.1 (commit 5da16b9) and release 1.0
+(commit 3a1cfc5) stay in the same record and buildable at their commits.
 
 Still open, with its figure in `signoff/pending`:
 
 * RC correlation on the routed partition, third attempt: every layer but
-  Metal1 within 1.8% (Metal1 +8.2%), and 4 of the 211 worst endpoints
-  differ from extraction by more than 225 ps (-0.461 to +0.202 ns)
-  ([RC correlation](runs/rc_correlation.rst)).
+  Metal1 within 1.4% (Metal1 +13.6%), and 9 of the 212 worst endpoints
+  differ from extraction by more than 225 ps (-0.266 to +0.483 ns).
 
 ## Sizes
 
 The statement of work estimated 17,000 instances a partition and 12,000 for
-the top's own logic, 80,000 in all. The final run of release 1.1 holds
-81,986 placed standard cells and 11 SRAM macros (83,889 cells with the
+the top's own logic, 80,000 in all. The final run of release 1.2 holds
+82,727 placed standard cells and 11 SRAM macros (84,626 cells with the
 antenna diodes, fill left out). The plan's section on levels and sizes gives
 the reasons for the difference.
 
 | Level | Synthesised cells | Standard cells, final | Antenna diodes | SRAM macros |
 |---|---|---|---|---|
-| `edge_channel`, each of four | 12,876 | 17,791 | 163 | 2 |
-| `baobab_tg`, its own | 5,723 | 10,822 | 1,251 | 3 |
-| Total | 57,227 | 81,986 | 1,903 | 11 |
+| `edge_channel`, each of four | 12,876 | 17,930 | 162 | 2 |
+| `baobab_tg`, its own | 5,723 | 11,007 | 1,251 | 3 |
+| Total | 57,227 | 82,727 | 1,899 | 11 |
 
 ## Targets and results
 
-Figures come from the final run of release 1.1, one `make signoff` from a
-clean clone of commit 5da16b9 ([release record](runs/release.rst)), unless
+Figures come from the final run of release 1.2, one `make signoff` from a
+clean clone of commit ec56ceb ([release record](runs/release.rst)), unless
 the run column says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -90,20 +89,20 @@ the run column says otherwise.
 | Partition starting utilisation, outline | 56%, about 1.6:1 | 55.8%, 716.16 x 1,149.12 um core (1.60) | final run |
 | Die area, partition and top | at most 845,000 and 4,545,000 um2 | 844,959 and 4,545,000 um2 | sign-off `goals` |
 | Channels between partitions | at most 30 um | 29.76 um | own check, utilisation |
-| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.059 ns, hold +0.031 ns | sign-off `slack` |
-| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.081 ns, hold +0.030 ns | sign-off `slack` |
+| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.063 ns, hold +0.030 ns | sign-off `slack` |
+| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.071 ns, hold +0.033 ns | sign-off `slack` |
 | Electrical limits, both levels | none over | none over, every port buffered | sign-off `electrical` |
 | Static IR drop | 1.5% a level | passes at both levels, strip under the partitions 0.003% | sign-off `ir`, [strip record](runs/port_buffer_strip_ir.rst) |
 | DRC, LVS, equivalence, both levels | clean | clean | sign-off `drc`, `lvs`, `equiv` |
-| Flat timing across the levels | 0 ns or better | setup +0.059 ns, hold +0.030 ns | [flat timing](runs/flat_timing.rst) |
+| Flat timing across the levels | 0 ns or better | setup +0.063 ns, hold +0.030 ns | [flat timing](runs/flat_timing.rst) |
 | Flow's last figure against sign-off | within 50 ps | equal at both levels | [release record](runs/release.rst) |
-| RC correlation, partition | 5% per layer, 225 ps | Metal1 +8.2%, others within 1.8%; 4 of 211 endpoints over | [RC correlation](runs/rc_correlation.rst) |
+| RC correlation, partition | 5% per layer, 225 ps | Metal1 +13.6%, others within 1.4%; 9 of 212 endpoints over (release 1.1: +8.2%, 4 of 211) | [RC correlation](runs/rc_correlation.rst) |
 | Stage margins, both levels | none that met its placement margin fails | none fails | [stage margins](runs/stage_margins.rst) |
 | Scan shift | every chain | 4 partition chains and all 20 top chains pass | [scan shift](runs/scan_shift.rst) |
 | Control outputs known after reset | every one | pass on both netlists | [four-state check](runs/xcheck.rst) |
 | Antennas, stricter deck | ratio 220 at most | no gate over the limit at either level | [antennas](runs/antenna_strict.rst) |
-| Power on the workload, partition and top | release 1.2: at most 39.5 and 172.0 mW | 46.4 and 202.6 mW (release 1.1); 38.57 and 166.58 mW in release 1.2's first final run, not signed off | sign-off `power`, [release record](runs/release.rst) |
-| Placed instances | 80,000 estimate | 81,986 standard cells and 11 SRAMs | [sizes](#sizes) |
+| Power on the workload, partition and top | release 1.2: at most 39.5 and 172.0 mW, 15% under release 1.1 | 38.575 and 166.702 mW, 16.8% and 17.7% under release 1.1 (46.376 and 202.642 mW) | sign-off `power`, [release record](runs/release.rst) |
+| Placed instances | 80,000 estimate | 82,727 standard cells and 11 SRAMs | [sizes](#sizes) |
 
 The FIFO passes one vector a cycle only while its SRAMs are empty (bypass).
 Three single-port 256x64 macros move 192 bits a cycle, so with a backlog and
@@ -113,27 +112,36 @@ states the full rule.
 
 ### Known weaknesses
 
-* Release 1.1 carries the open item above.
+* Release 1.2 carries the open item above, worse than in release 1.1.
 * The four-state check does not simulate the RTL: Icarus rejects the P6
   sums' variable index into an array of sums since commit 2d7aff9, and the
   check runs on the two netlists only.
 * Sign-off times the top against the partition's Liberty views, which have
   scalar arcs. The top's implementation constraints keep 0.15 ns of extra
   hold margin at the partition boundary for that, and flat timing checks the
-  result (boundary hold +0.148 ns flat against +0.192 ns on the views at the
-  fast corner).
+  result (boundary hold +0.115 ns flat against +0.155 ns on the views at the
+  fast corner in release 1.2).
 * The flow's figures before its last report time the scan controls at the
   function period, since the implementation constraints leave them free for
   hold repair in both modes. Only the last report, per mode, is comparable
   with sign-off.
-* The top's clock tree came out deeper in release 1.1 than in release 1.0
-  (mean `clk` arrival 3.14 ns against 2.82 ns at the slow corner). A rebuild
-  of release 1.0's commit on this machine gave 2.82 ns again, so the
-  partition's new views steered the top's placement and tree, not the
-  tools. The top's own tree depth moves by a few tenths of a nanosecond
-  between releases, and the integration notes give each release's figure.
+* The top's own tree depth moves by a few tenths of a nanosecond between
+  releases (mean `clk` arrival at the slow corner 2.82, 3.14 and 2.95 ns in
+  releases 1.0, 1.1 and 1.2). A rebuild of release 1.0's commit on this
+  machine gave 2.82 ns again, so the partition's new views steered the
+  top's placement and tree, not the tools. The integration notes give each
+  release's figures.
+* The smaller clock buffers of release 1.2 bring the clock-pin slew at the
+  typical corner to 111.3 ps in the partition and 134.2 ps at the top,
+  against sign-off's 150 ps (48.0 and 58.9 ps in release 1.1).
+* The flow's ECO rounds stop once sign-off's extraction shows no negative
+  slack, not once their 0.03 ns hold margin is met. The first final run of
+  release 1.2 ended the top's hold at +0.000055 ns; the final run ended at
+  +0.030 and +0.033 ns.
 * The RC correlation's layer RC was calibrated on the first release build's
-  database, and Metal1's estimate follows each run's global routes.
+  database, and Metal1's estimate follows each run's global routes. One
+  capacitance per layer also leaves the estimate of single paths up to
+  0.48 ns off extraction either way.
 * The router's antenna repair and sign-off's antenna check do not see the
   nets into the partition's tables or across the partitions' edges, since
   the macros' views carry no antenna areas. Diodes placed by script beside
@@ -181,6 +189,6 @@ counts as signed off; the project writes no check of its own in its place.
 | `make signoff` | every level to GDS, the sign-off command on both levels, every own check and the hand-off views |
 
 `make ci` takes 8 to 15 minutes on this machine's 15 cores. `make signoff`
-from a clean checkout took 4 hours 39 minutes on four threads a stage for
-release 1.1, on a machine of the same kind on which release 1.0's run had
-taken 2 hours 6 minutes.
+from a clean checkout took 2 hours 57 minutes on four threads a stage for release 1.2,
+and 4 hours 39 minutes for release 1.1 on a machine of the same kind on
+which release 1.0's run had taken 2 hours 6 minutes.
