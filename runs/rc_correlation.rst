@@ -600,3 +600,31 @@ Here the worst endpoints read pessimistic (extracted slack higher), five
 phase positions at P6 by 0.34 to 0.48 ns, and Metal1's ratio is 0.474. The
 row stays in the pending list with this run's figure. Release 1.2 was to
 keep the check no worse than release 1.1's figure, and it does not.
+
+Development trial with the layer RC fitted to release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the final run, the layer RC was regenerated with
+``flow/kit/make_rc.py`` on the final run's partition and the partition was
+rebuilt from that run's clock-tree database with it: global route, detailed
+route, ECO rounds and the final stage, since the route stage repairs setup
+on this estimate. The new file lowers Metal1 by 13.6% and moves the other
+layers by -1.3% to +2.6%. The build closed as the final run did, in two ECO
+rounds (setup +0.074 ns, hold +0.032 ns in ``func`` on sign-off's
+extraction, against +0.063 and +0.030 ns). Sign-off was not run on it.
+
+.. code-block:: text
+
+   layer     detailed_um  estimate_um      pins_um   flow_fF/um extract_fF/um  diff
+   Metal1        15754.4      27360.0       7723.6      0.06582      0.13812   +6.1% FAIL
+   Metal2       326149.1     301420.8     236604.2      0.10877      0.17693   +1.4% pass
+   Metal3       401383.4     382449.6        653.8      0.20521      0.19941   -1.8% pass
+   Metal4       382307.8     378475.2       2018.5      0.20410      0.20156   +0.8% pass
+   Metal5       144798.7     146109.6        279.1      0.16798      0.17371   -2.2% pass
+   rc_correlation: 212 endpoints compared, worst slack 0.127 ns estimated and 0.074 ns extracted, difference from -0.248 to +0.357 ns, 8 beyond 0.225 ns
+   rc_correlation: FAIL (9 misses)
+
+Metal1 missed again, because its ratio of detailed to estimated length fell
+once more on the rebuild, from the 0.474 it was fitted at to 0.449. The
+same phase paths at P5 and P6 miss as in the final run, by less. A fitted
+layer RC alone therefore does not pass the check, and it was not adopted.
