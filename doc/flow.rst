@@ -111,12 +111,6 @@ cells and repairs again without the rebuffering move. After global routing
 the chains stay, because ``remove_buffers`` crashes in the global router
 there. ``buffer_far_clock_sinks``, which both clock scripts call, gives a
 register far from its clock driver a buffer of its own.
-``buffer_long_gate_nets``, which global routing calls on a level that sets
-``long_net_capacitance``, puts a buffer beside every combinational gate of
-drive 1 whose net carries more estimated wire capacitance than that, so that
-a long wire hangs on a stronger output. The estimate's one capacitance per
-layer misreads a long wire by up to 40%, and on the weakest gates that error
-is a large part of the stage's delay (RC correlation record).
 ``sram_metal1_keepout`` puts a 0.3 um Metal1 obstruction around every SRAM,
 because the tables' wide Metal1 at their edges needs more space (rule M1.e)
 than their LEF tells the router.
@@ -242,10 +236,6 @@ margin check below holds the three setup margins to the final slack. The
 partition's clock gates sit two buffers below its clock port and their
 registers about 1.65 ns below them at the slow corner, which is the advance
 that placement gives the gates' enables.
-
-The partition's ``setup.tcl`` also sets ``long_net_capacitance`` (30 fF,
-about 150 um of wire) and ``long_net_buffer`` (``sg13g2_buf_4``) for
-``buffer_long_gate_nets`` at global routing; the top sets neither.
 
 The implementation constraints (``flow.sdc``) add what only the flow needs.
 At the top they ask hold repair for 0.15 ns beyond the 50 ps uncertainty at

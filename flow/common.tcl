@@ -398,65 +398,6 @@ proc sram_metal1_keepout {} {
   return $strips
 }
 
-# Logic gates of the smallest drive do not drive long wires
-# The flow's estimate gives each layer one capacitance per micron, while
-# extraction reads a long wire with few neighbours up to 40% lighter and one
-# in a crowded channel heavier. On a gate of the smallest drive that error
-# is a large share of the stage's delay: in release 1.2's final run one
-# sg13g2_o21ai_1 on 180 um of Metal4 read 44.7 fF estimated and 26.1 fF
-# extracted, 0.13 ns of one path's difference (RC correlation record). Every
-# signal net that a combinational gate of drive 1 drives with more than
-# limit_pf of estimated wire capacitance gets the given buffer beside its
-# driver, so that the long wire hangs on a stronger output. Needs the
-# global routing estimate; the caller legalises and reroutes.
-proc buffer_long_gate_nets {limit_pf buffer_cell} {
-  set db_block [ord::get_db_block]
-  set dbu [$db_block getDbUnitsPerMicron]
-  set clock_nets [dict create]
-  foreach net [sta::find_all_clk_nets] {
-    dict set clock_nets [$net getName] 1
-  }
-  set nets {}
-  foreach net [$db_block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} {
-      continue
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set master [[$driver getInst] getMaster]
-    set name [$master getName]
-    if {[$master isBlock] || [$master isSequential] || ![string match *_1 $name]
-        || [string match *buf_* $name] || [string match *dly* $name] || [string match *lgcp* $name]} {
-      continue
-    }
-    set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL" || $sta_net eq ""} {
-      error "flow: no timing net for [$net getName]"
-    }
-    set capacitance [sta::Net_wire_capacitance $sta_net [sta::cmd_scene] max]
-    if {$capacitance > $limit_pf * 1e-12} {
-      lassign [$driver getAvgXY] found x y
-      lappend nets [list $sta_net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-  }
-  set serial 0
-  foreach entry $nets {
-    lassign $entry sta_net x y
-    insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [list $x $y] \
-      -buffer_name longnet_$serial -net_name longnet_${serial}_net
-    incr serial
-  }
-  puts "flow: $serial long nets of drive-1 gates buffered with $buffer_cell (limit [expr {$limit_pf * 1000}] fF)"
-  return $serial
-}
-
 # Registers more than limit_um from their clock driver get a buffer beside
 # them, one for each group of such registers within 50 um of each other. The
 # trunk's buffer-to-buffer nets and the clock gates on it are left as the tree

@@ -51,10 +51,6 @@ if {$overflow_regions > 100} {
 # detailed routing read slews up to twice the estimate's, so the slew and
 # capacitance limits keep a fifth in hand here.
 estimate_parasitics -global_routing
-if {[info exists long_net_capacitance]} {
-  buffer_long_gate_nets $long_net_capacitance $long_net_buffer
-  estimate_parasitics -global_routing
-}
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement

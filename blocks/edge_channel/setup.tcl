@@ -44,15 +44,6 @@ set cts_setup_margin 0.15
 # gates on such a path and ended 0.011 ns short. Global route's repair keeps
 # 0.2 ns in hand for them.
 set route_setup_margin 0.20
-# Long wires on gates of drive 1
-# Release 1.2's final run missed the RC correlation figure on P6 position
-# paths whose largest differences sat on such gates: an sg13g2_o21ai_1 on
-# 180 um and an sg13g2_xnor2_1 on 200 um, each with 35 to 45 fF of
-# estimated wire. 30 fF is about 150 um; on that run 246 nets of
-# combinational drive-1 gates were above it, next to 550 of sg13g2_buf_1 and
-# 397 of registers, which are left as they are.
-set long_net_capacitance 0.030
-set long_net_buffer sg13g2_buf_4
 set hold_margin 0.05
 # Clock gates sit two buffers below the clock port and their registers about
 # 1.65 ns below them at the slow corner. The power tree's first trial on the
