@@ -628,3 +628,91 @@ Metal1 missed again, because its ratio of detailed to estimated length fell
 once more on the rebuild, from the 0.474 it was fitted at to 0.449. The
 same phase paths at P5 and P6 miss as in the final run, by less. A fitted
 layer RC alone therefore does not pass the check, and it was not adopted.
+
+Fourth attempt: fitted layer RC and buffered long gate nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 9d0263a combined two changes in the partition's flow. The layer RC
+was regenerated with ``flow/kit/make_rc.py`` on release 1.2's final run
+(Metal1 length ratio 0.474, Metal1 0.0658 fF/um), and the global route stage
+gained ``buffer_long_gate_nets``: every combinational gate of drive 1 whose
+net carries more than 30 fF of estimated wire gets an ``sg13g2_buf_4``
+beside it. The cause that the second change aims at was read on release
+1.2's routed partition. The estimate's single capacitance per layer misreads
+single nets by up to 40%: the gate ``_15725_`` (``sg13g2_o21ai_1``) drives
+about 180 um of Metal4 that the estimate gives 44.7 fF and extraction
+26.1 fF, and on a drive-1 gate that error is a large part of the stage's
+delay. Nets under 5 fF of extracted capacitance read 21 to 23% heavy in the
+estimate, since every pin's wire to the centre of its routing cell is costed
+at Metal2's fitted figure; nets of 5 to 30 fF read 2 to 5% light, and nets
+of 30 fF and more within 1%. A buffer beside a weak gate moves a long net's
+error onto a stronger output.
+
+A development trial rebuilt the partition with both changes from the clock
+tree database of an earlier final run of this attempt's commit line: global
+route buffered 329 nets, and the final database had setup +0.107 ns and hold
++0.025 ns in function on sign-off's extraction. Its check read Metal1 +8.5%
+and 3 of 212 endpoints beyond 225 ps (differences from -0.265 to
++0.244 ns). Its logs were lost with the machine that ran it, and only these
+figures, noted at the time, remain.
+
+Final run of the fourth attempt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` from a clean clone of commit e3380aa (9d0263a with its flow
+notes), with ``build/`` empty, ran in 189 minutes on four threads a stage.
+The clone had no copy of the locked limits beside it, so sign-off's ``lock``
+check read "N/A" in that run. Global route buffered 335 nets and read setup
+-0.172 ns on its estimate; one ECO round closed the partition (setup
++0.069 ns, hold +0.028 ns in function on sign-off's extraction, 18,476 cells,
+62.0% of the core). The check on its final partition:
+
+======== ======== ================================================ =========
+Layer    Diff     Detail                                           Verdict
+======== ======== ================================================ =========
+Metal1   +8.6%    15,666 um detailed, 27,029 um of global routes    FAIL
+                  and 8,481 um of pin wires (ratio 0.441);
+                  0.06582 fF/um in the layer RC, 0.13742 extracted
+Metal2   +2.2%                                                     pass
+Metal3   -1.3%                                                     pass
+Metal4   +0.5%                                                     pass
+Metal5   -1.1%                                                     pass
+======== ======== ================================================ =========
+
+215 endpoints were compared, worst slack 0.055 ns on the estimate and
+0.069 ns extracted, differences from -0.193 to +0.317 ns, and 7 beyond
+225 ps: ``u_phase.position_p6[54]`` +0.317, ``position_p6[52]`` +0.312,
+``position_p6[53]`` +0.268, ``fine_p6[108]`` +0.239, ``kept_levels[1]``
++0.239, ``u_offset.own[64]`` +0.235 and ``position_p6[32]`` +0.230 ns. The
+negative side, where the estimate is optimistic, shrank from -0.266 to
+-0.193 ns, as the buffering meant it to; the misses are now on the
+pessimistic side, phase positions at P6 whose carry chains run through
+short nets that read heavy. Metal1's ratio fell again, from the 0.474 it
+was fitted at to 0.441, the fourth fall in a row (0.550, 0.510, 0.474,
+0.449 on the development rebuild, 0.441), so a ratio fitted on one run does
+not hold on the next.
+
+Sign-off failed at the partition on one figure: ``clocks``, port skew
+0.535 ns at slow_1p08V_125C against 0.5 ns (``status_busy_reg`` at
+2.721 ns against a mean of 2.185 ns, 1 of 297 port registers). The top
+failed only on the partition's verdict. Every other step passed: the
+four-state check, scan shift (4 chains of 2,628 flops, 20 chains of
+12,966), flat timing, stage margins at both levels, utilisation, strip IR,
+the stricter antenna deck at both levels (no items) and the hand-off
+views. Power was 38.833 mW and 167.78 mW, setup +0.069 and +0.050 ns, hold
++0.033 and +0.023 ns, cell area 367,180 and 255,400 um2.
+
+``status_busy_reg`` is a port register near the bottom edge (428 um,
+64 um) on the ungated tree, whose leaf buffers all stand above y = 700 um.
+The tree builder gave it to the branch buffer ``clkbuf_4_9__f_clk_regs`` at
+(359 um, 779 um), and the far-sink buffer ``clkfar_5`` that the flow put
+beside it hung on that buffer's net, 715 um long and 0.375 pF with two more
+far-sink buffers on it. On the clock stage's placement parasitics the
+register was 0.30 ns from the mean, and the flow had no check on port
+registers before sign-off. Release 1.2's final run had passed the same check
+with 0.345 ns, so the far-sink structure passes or fails on small changes
+of placement, and the layer RC change moved the placement.
+
+The attempt was not adopted: commit f932ac4 put the flow files back to
+release 1.2's. The final run's logs, reports and picture were lost with the
+machine that ran it; the figures above were noted from them at the time.

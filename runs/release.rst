@@ -234,6 +234,43 @@ Release sign-off
 Both ran on this run's build, each with an output folder of its own, after
 the run had rewritten the run record. The release bars hold at both levels.
 
+Release 1.2, fourth RC correlation attempt (not adopted)
+========================================================
+
+After release 1.2, commits 9d0263a and e3380aa changed the partition's flow
+to bring RC correlation back to its pending row: the layer RC was fitted to
+release 1.2's final run, and global route buffers the long nets of drive-1
+gates. One ``make signoff`` from a clean clone of commit e3380aa, with
+``build/`` empty, ran as a final run in 189 minutes on four threads a stage
+and ended "make signoff: 3 steps failed":
+
+=============================== ============================================= =========
+Step                            Result                                        Verdict
+=============================== ============================================= =========
+Sign-off, partition             27 passed; failed ``clocks``: port skew        FAIL
+                                0.535 ns against 0.5 ns at slow_1p08V_125C
+                                (``status_busy_reg``)
+Sign-off, top                   28 passed; failed ``levels`` (the partition's  FAIL
+                                verdict)
+RC correlation                  Metal1 +8.6%, others within 2.2%; 7 of 215     FAIL
+                                endpoints beyond 225 ps
+Every other own check           four-state, scan shift, flat timing, stage    pass
+                                margins, utilisation, strip IR, strict
+                                antennas (no items), hand-off views
+=============================== ============================================= =========
+
+The clone had no copy of the locked limits beside it, and sign-off's
+``lock`` check read "N/A". Power was 38.833 mW in the partition and
+167.78 mW at the top, under both goals; setup +0.069 and +0.050 ns, hold
++0.033 and +0.023 ns. RC correlation came closer to its pending row
+(Metal1 +8.2%, 4 of 211) but did not reach it, and the port skew failure is
+the far-sink clock buffer of a port register hanging on a 715 um wire from
+the far end of its tree. The run record "RC correlation on the routed
+partition" has both. Commit f932ac4 put the flow files back to release
+1.2's, and release 1.2 stays commit ec56ceb. The run's logs, reports and
+picture were lost with the machine that ran it; its figures were noted from
+them at the time.
+
 Release 1.2, first final run
 ============================
 

@@ -34,6 +34,8 @@ top, 1.2 first          sign-off FAIL   +0.068   0.000    +0.000    0         0 
 partition, release 1.2  sign-off PASS   +0.063   0.000    +0.030    0         0     362,176    release.rst
 top, release 1.2        sign-off PASS   +0.071   0.000    +0.033    0         0     256,044    release.rst
 power by class, 1.2     sign-off power  -        -        -         -         -     -          release.rst
+partition, RC attempt 4 sign-off FAIL   +0.069   0.000    +0.033    0         0     367,180    rc_correlation.rst
+top, RC attempt 4       sign-off FAIL   +0.050   0.000    +0.023    0         0     255,400    rc_correlation.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -65,3 +67,9 @@ register's clock skew, and the top only on the partition's verdict; its
 hold was +0.000055 ns. Partition and top "release 1.2" are the final run of
 release 1.2, one ``make signoff`` from a clean clone of commit ec56ceb,
 with the far-sink clock buffers back below their leaf.
+
+Partition and top "RC attempt 4" are a final run of commit e3380aa, the
+fourth attempt at the RC correlation figure (layer RC fitted to release 1.2,
+long gate nets buffered at global route). The partition failed sign-off on
+one port register's clock skew, the top only on the partition's verdict,
+and RC correlation missed; the attempt was not adopted.

@@ -58,7 +58,13 @@ Still open, with its figure in `signoff/pending`:
 
 * RC correlation on the routed partition, third attempt: every layer but
   Metal1 within 1.4% (Metal1 +13.6%), and 9 of the 212 worst endpoints
-  differ from extraction by more than 225 ps (-0.266 to +0.483 ns).
+  differ from extraction by more than 225 ps (-0.266 to +0.483 ns). A
+  fourth attempt (commit e3380aa: layer RC fitted to release 1.2, long nets
+  of drive-1 gates buffered at global route) came closer in its final run,
+  Metal1 +8.6% and 7 of 215 endpoints, but failed the partition's port skew
+  at sign-off (0.535 ns against 0.5 ns) and was not adopted; main's flow
+  files are release 1.2's again
+  ([RC correlation](runs/rc_correlation.rst)).
 
 ## Sizes
 
