@@ -667,17 +667,25 @@ check read "N/A" in that run. Global route buffered 335 nets and read setup
 +0.069 ns, hold +0.028 ns in function on sign-off's extraction, 18,476 cells,
 62.0% of the core). The check on its final partition:
 
-======== ======== ================================================ =========
-Layer    Diff     Detail                                           Verdict
-======== ======== ================================================ =========
-Metal1   +8.6%    15,666 um detailed, 27,029 um of global routes    FAIL
-                  and 8,481 um of pin wires (ratio 0.441);
-                  0.06582 fF/um in the layer RC, 0.13742 extracted
-Metal2   +2.2%                                                     pass
-Metal3   -1.3%                                                     pass
-Metal4   +0.5%                                                     pass
-Metal5   -1.1%                                                     pass
-======== ======== ================================================ =========
+.. code-block:: text
+
+   layer     detailed_um  estimate_um      pins_um   flow_fF/um extract_fF/um      flow_pF   extract_pF     diff
+   Metal1        15666.1      27028.8       8480.8      0.06582      0.13742        2.337        2.153    +8.6% FAIL
+   Metal2       325785.9     301428.0     239087.3      0.10877      0.17649       58.790       57.498    +2.2% pass
+   Metal3       399422.7     382572.0        734.2      0.20521      0.19956       78.659       79.707    -1.3% pass
+   Metal4       389155.1     386395.2       1886.8      0.20410      0.20273       79.248       78.892    +0.5% pass
+   Metal5       151464.8     154396.8        410.9      0.16798      0.17361       26.004       26.296    -1.1% pass
+   rc_correlation: total wire capacitance 244.546 pF extracted, 245.038 pF estimated on the global routes (+0.2%)
+   endpoint                                         estimate_ns extract_ns    diff_ns
+   u_phase.position_p6[54]_reg/D                         0.353      0.670     +0.317
+   u_phase.position_p6[52]_reg/D                         0.315      0.627     +0.312
+   u_phase.position_p6[53]_reg/D                         0.515      0.782     +0.268
+   u_phase.fine_p6[108]_reg/D                            0.756      0.995     +0.239
+   u_states.kept_levels[1]_reg/D                         0.708      0.948     +0.239
+   u_offset.own[64]_reg/D                                0.820      1.055     +0.235
+   u_phase.position_p6[32]_reg/D                         0.355      0.584     +0.230
+   rc_correlation: 215 endpoints compared, worst slack 0.055 ns estimated and 0.069 ns extracted, difference from -0.193 to +0.317 ns, 7 beyond 0.225 ns
+   rc_correlation: FAIL (8 misses)
 
 215 endpoints were compared, worst slack 0.055 ns on the estimate and
 0.069 ns extracted, differences from -0.193 to +0.317 ns, and 7 beyond
@@ -715,4 +723,10 @@ of placement, and the layer RC change moved the placement.
 
 The attempt was not adopted: commit f932ac4 put the flow files back to
 release 1.2's. The final run's logs, reports and picture were lost with the
-machine that ran it; the figures above were noted from them at the time.
+machine that ran it. A later rebuild of the partition alone from a clean
+clone of e3380aa (``make final``, four threads a stage) repeated it
+exactly: the same clock stage (far-sink buffers ``clkfar_4`` to ``clkfar_6``
+on ``clknet_4_9__leaf_clk_regs``), global route at -0.172 ns, one ECO
+round, 18,476 cells, setup +0.069 and hold +0.028 ns in function, and the
+check above line for line, which is copied from that rebuild. Its picture
+is ``edge_channel_route9.png``.

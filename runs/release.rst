@@ -269,7 +269,8 @@ the far end of its tree. The run record "RC correlation on the routed
 partition" has both. Commit f932ac4 put the flow files back to release
 1.2's, and release 1.2 stays commit ec56ceb. The run's logs, reports and
 picture were lost with the machine that ran it; its figures were noted from
-them at the time.
+them at the time, and a rebuild of the partition from the same commit
+repeated its partition figures exactly.
 
 Release 1.2, first final run
 ============================
