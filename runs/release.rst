@@ -272,6 +272,41 @@ picture were lost with the machine that ran it; its figures were noted from
 them at the time, and a rebuild of the partition from the same commit
 repeated its partition figures exactly.
 
+Release 1.2, fifth RC correlation attempt (not adopted)
+=======================================================
+
+Commit ed438ac, on the fourth attempt's flow, feeds the partition's
+far-sink clock buffers through buffer chains from the tree level that
+clocks them nearest the mean, stops the clock stage on a port register more
+than 0.28 ns from the mean, and gives Metal1's layer RC the fourth attempt's
+length ratio. One ``make signoff`` from a clean clone of ed438ac, with
+``build/`` empty and the locked limits beside it, ran as a final run:
+
+=============================== ============================================= =========
+Step                            Result                                        Verdict
+=============================== ============================================= =========
+Sign-off, partition             28 passed; failed ``electrical``: the deskew   FAIL
+                                table's ``A_DOUT[18]`` net 64.03 fF against
+                                64 fF at slow_1p08V_125C; port skew 0.310 ns
+Sign-off, top                   29 passed; failed ``levels`` (the partition's  FAIL
+                                verdict)
+RC correlation                  every layer within 2.7% (Metal1 +0.3%); 12     FAIL
+                                of 209 endpoints beyond 225 ps
+=============================== ============================================= =========
+
+The run took 91 minutes on four threads a stage. Every other step passed:
+the four-state check, scan shift (4 chains of 2,628 flops, 20 chains of
+12,966), flat timing, stage margins at both levels, utilisation and
+channels, strip IR, the stricter antenna deck at both levels (no items) and
+the hand-off views. The one capacitance miss is a pin that the timer's list
+of violators leaves out, so the flow's ECO did not see it.
+
+Power was 39.146 mW in the partition and 169.16 mW at the top, under both
+goals; setup +0.088 and +0.054 ns, hold +0.016 and +0.018 ns. The run
+record "RC correlation on the routed partition" has the clock changes, the
+check and a stage-by-stage account of the endpoint error. Release 1.2 stays
+commit ec56ceb, and main's flow files stay release 1.2's.
+
 Release 1.2, first final run
 ============================
 

@@ -36,6 +36,8 @@ top, release 1.2        sign-off PASS   +0.071   0.000    +0.033    0         0 
 power by class, 1.2     sign-off power  -        -        -         -         -     -          release.rst
 partition, RC attempt 4 sign-off FAIL   +0.069   0.000    +0.033    0         0     367,180    rc_correlation.rst
 top, RC attempt 4       sign-off FAIL   +0.050   0.000    +0.023    0         0     255,400    rc_correlation.rst
+partition, RC attempt 5 sign-off FAIL   +0.088   0.000    +0.016    0         0     367,890    rc_correlation.rst
+top, RC attempt 5       sign-off FAIL   +0.054   0.000    +0.018    0         0     258,220    rc_correlation.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -73,3 +75,11 @@ fourth attempt at the RC correlation figure (layer RC fitted to release 1.2,
 long gate nets buffered at global route). The partition failed sign-off on
 one port register's clock skew, the top only on the partition's verdict,
 and RC correlation missed; the attempt was not adopted.
+
+Partition and top "RC attempt 5" are a final run of commit ed438ac, the
+fifth attempt (far-sink clock buffers fed through buffer chains, a port
+register check at the clock stage, Metal1 at the fourth attempt's length
+ratio). Every layer of RC correlation passed and 12 endpoints missed; the
+partition failed sign-off on one SRAM output's capacitance (64.03 fF
+against 64 fF), the top only on the partition's verdict. It was not
+adopted.

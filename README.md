@@ -62,8 +62,15 @@ Still open, with its figure in `signoff/pending`:
   fourth attempt (commit e3380aa: layer RC fitted to release 1.2, long nets
   of drive-1 gates buffered at global route) came closer in its final run,
   Metal1 +8.6% and 7 of 215 endpoints, but failed the partition's port skew
-  at sign-off (0.535 ns against 0.5 ns) and was not adopted; main's flow
-  files are release 1.2's again
+  at sign-off (0.535 ns against 0.5 ns) and was not adopted. A fifth
+  (commit ed438ac: far-sink clock buffers fed through buffer chains, a port
+  register check at the clock stage, Metal1 at the new length ratio) passed
+  every layer (Metal1 +0.3%) and the port skew (0.310 ns), but 12 of 209
+  endpoints missed and the partition failed sign-off on one SRAM output's
+  capacitance (64.03 fF against 64 fF), so it was not adopted either. The
+  endpoint error comes from whole units' nets reading heavy or light
+  together, which one capacitance per layer cannot follow. Main's flow files
+  are release 1.2's
   ([RC correlation](runs/rc_correlation.rst)).
 
 ## Sizes
@@ -148,6 +155,12 @@ states the full rule.
   database, and Metal1's estimate follows each run's global routes. One
   capacitance per layer also leaves the estimate of single paths up to
   0.48 ns off extraction either way.
+* In the fifth RC correlation attempt's final run, the flow's final timing
+  and its ECO round counted no capacitance violation on sign-off's
+  extraction, where sign-off read one SRAM output's net at 64.03 fF against
+  64 fF: the timer's list of violators leaves out a pin that misses its
+  limit by a hair. Release 1.2's flow counts from that list too, and may
+  miss such a net again.
 * The router's antenna repair and sign-off's antenna check do not see the
   nets into the partition's tables or across the partitions' edges, since
   the macros' views carry no antenna areas. Diodes placed by script beside
