@@ -110,7 +110,23 @@ that every macro supply shape has a grid via. Four of them stop the flow:
 cells and repairs again without the rebuffering move. After global routing
 the chains stay, because ``remove_buffers`` crashes in the global router
 there. ``buffer_far_clock_sinks``, which both clock scripts call, gives a
-register far from its clock driver a buffer of its own.
+register far from its clock driver a buffer of its own. The partition's
+clock script runs two more steps around it. ``rehome_far_clock_sinks`` first
+moves a far register to the nearest leaf of its own tree that lies within
+150 um and has room under the fanout limit of 8. ``retap_far_clock_buffers``
+then feeds each far-sink buffer through a chain of trunk buffers, one every
+150 um, from the net of its tree (its own or one above it) that clocks its
+registers nearest the mean arrival at the slow corner; each choice is timed
+on placement parasitics with its chain built. Without it, a far-sink buffer
+hung on a wire of up to 715 um from a leaf at the other end of the die.
+``check_port_register_skew`` gives each register on a port path its clock
+arrival against the mean of all registers, in the way sign-off's clock check
+counts them; the clock stage stops where one is further from the mean than
+the block's ``cts_port_skew_limit`` at either corner, and the final timing
+reports the figure on sign-off's extraction in function against sign-off's
+0.5 ns. The top sets no such limit and is not checked by the flow.
+``scripts/port_skew.tcl`` runs the same check on a database after the clock
+tree.
 ``buffer_long_gate_nets``, which global routing calls on a level that sets
 ``long_net_capacitance``, puts a buffer beside every combinational gate of
 drive 1 whose net carries more estimated wire capacitance than that, so that

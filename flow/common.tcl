@@ -534,3 +534,337 @@ proc buffer_far_clock_sinks {limit_um} {
     }
   }
 }
+
+# The tree net above a clock net, walking up through the tree builder's and
+# the flow's own tree buffers: the net that the tree was built on (a clock
+# gate's output, a delay chain's end or the clock port's net).
+proc clock_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf_|clkfanout_)} [$inst getName]]} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+  return $net
+}
+
+# Registers that the tree builder hung on a tree net far from their own place
+# move to the nearest leaf net of the same tree within limit_um that has room
+# under the fanout limit. Leaves of one tree are balanced, so such a register
+# is clocked near the tree's mean. In the fourth RC correlation attempt's
+# final run the tree builder gave one branch buffer at y = 779 um only
+# registers near the bottom edge, 715 um away; the far-sink buffer beside them
+# still hung on that buffer's 0.38 pF net, and the port register
+# status_busy_reg was clocked 0.54 ns after the mean at sign-off. A tree
+# buffer left without loads is removed.
+proc rehome_far_clock_sinks {limit_um} {
+  global max_fanout
+  set db_block [ord::get_db_block]
+  set dbu [$db_block getDbUnitsPerMicron]
+  set far_limit [expr {$limit_um * $dbu}]
+
+  # Tree nets driven by the tree builder's buffers, with the driver's place,
+  # load count, tree, and whether every load is a register (a leaf)
+  set tree_nets {}
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match *lgcp* [$master getName]]} {
+          set leaf 0
+        }
+      }
+    }
+    if {$driver eq "NULL" || $loads == 0 || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    dict set tree_nets [$net getName] [list $net $x $y $loads [[clock_tree_root $net] getName] $leaf [$driver getInst]]
+  }
+
+  set moved 0
+  foreach name [dict keys $tree_nets] {
+    lassign [dict get $tree_nets $name] net driver_x driver_y loads root
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match *lgcp* [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+        continue
+      }
+      set best ""
+      set best_distance $far_limit
+      foreach other [dict keys $tree_nets] {
+        lassign [dict get $tree_nets $other] other_net other_x other_y other_loads other_root other_leaf
+        if {$other eq $name || !$other_leaf || $other_root ne $root || $other_loads >= $max_fanout} {
+          continue
+        }
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance <= $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set target [lindex [dict get $tree_nets $best] 0]
+      set register [[$iterm getInst] getName]
+      $iterm disconnect
+      $iterm connect $target
+      dict set tree_nets $best [lreplace [dict get $tree_nets $best] 3 3 [expr {[lindex [dict get $tree_nets $best] 3] + 1}]]
+      incr loads -1
+      dict set tree_nets $name [lreplace [dict get $tree_nets $name] 3 3 $loads]
+      incr moved
+      puts [format "clock: %s moved from %s to %s, %.0f um from its driver" $register $name $best [expr {$best_distance / double($dbu)}]]
+    }
+    if {$loads == 0} {
+      set driver [lindex [dict get $tree_nets $name] 6]
+      puts "clock: [$driver getName] left without loads, removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      dict unset tree_nets $name
+    }
+  }
+  puts "clock: $moved far registers moved to a nearer leaf of their tree"
+}
+
+# Clock arrival of the registers on port paths against the mean arrival of
+# all registers, at one corner, in the way sign-off's clock check counts it
+# (registers on port paths within 500 ps of the mean in a block with
+# macros). Port registers are the registers whose data pin an input reaches
+# and those whose output reaches an output, the clock, scan and reset ports
+# left out, since in function mode scan is held off and the reset enters
+# through its synchroniser. Writes one line a register over the limit and a
+# summary line to the report, and returns the number over the limit.
+proc check_port_register_skew {corner limit report} {
+  global clock_port
+  sta::worst_slack_cmd max
+  set skip [list $clock_port scan_en scan_mode rst_n]
+  set inputs {}
+  foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input" && $name ni $skip && ![string match scan_* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "check_port_register_skew: no input or output port to trace"
+  }
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set port_registers [dict create]
+  set reached [concat [get_fanout -from $inputs -flat -endpoints_only -trace_arcs timing] \
+    [get_fanin -to $outputs -flat -startpoints_only -trace_arcs timing]]
+  foreach pin $reached {
+    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
+      continue
+    }
+    if {[get_property $pin lib_pin_name] in {RESET_B SE SCE SI}} {
+      continue
+    }
+    set inst [get_full_name $cell]
+    if {[dict exists $clock_pins $inst]} {
+      dict set port_registers $inst 1
+    }
+  }
+  if {[dict size $port_registers] == 0} {
+    error "check_port_register_skew: no register on a port path"
+  }
+  set mean [mean_clock_arrival $clock_port $corner]
+  set over 0
+  set worst 0.0
+  set worst_name ""
+  set fd [open $report a]
+  foreach inst [lsort [dict keys $port_registers]] {
+    set pin [dict get $clock_pins $inst]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock_port $corner]} {
+      close $fd
+      error "check_port_register_skew: no $clock_port arrival at $inst at $corner"
+    }
+    set arrival [sta::time_sta_ui [dict get $arrivals $clock_port $corner]]
+    set offset [expr {abs($arrival - $mean)}]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_name $inst
+    }
+    if {$offset > $limit} {
+      incr over
+      puts $fd [format "port_register_over %s %.3f ns (mean %.3f)" $inst $arrival $mean]
+    }
+  }
+  puts $fd [format "port_register_skew_%s_ns %.3f %s, %d port registers, %d over %.2f ns" \
+    $corner $worst $worst_name [dict size $port_registers] $over $limit]
+  close $fd
+  return $over
+}
+
+# Mean slow-corner clock arrival at the clock pins of the registers on net
+proc net_register_arrival {net corner} {
+  global clock_port
+  # The arrivals are read from the timer's graph, so timing is brought up to
+  # date first.
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock_port $corner]} {
+      error "net_register_arrival: no $clock_port arrival at [get_full_name $pin] at $corner ($arrivals)"
+    }
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $arrivals $clock_port $corner]]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# A far-sink buffer (buffer_far_clock_sinks) hangs on the tree net that the
+# tree builder gave its registers, which can lie hundreds of micrometres
+# away, so its registers are clocked late by that unrepeated wire. Each such
+# buffer is fed instead through a chain of trunk buffers, one every
+# spacing_um along the way, from that net or from a net higher up the same
+# tree, whichever brings its registers' arrival at the slow corner nearest
+# to the mean arrival of all registers on placement parasitics. Each choice is
+# timed with its chain built, and the chain is taken down again until the
+# best is known.
+proc retap_far_clock_buffers {spacing_um corner} {
+  global clock_port clock_trunk_buffer
+  set db_block [ord::get_db_block]
+  set dbu [$db_block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $clock_trunk_buffer]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock_port $corner]
+  set serial 0
+  foreach far [$db_block getInsts] {
+    if {![string match clkfar_* [$far getName]]} {
+      continue
+    }
+    set input [$far findITerm A]
+    set output_net [[$far findITerm X] getNet]
+    set home [$input getNet]
+    lassign [$input getAvgXY] found far_x far_y
+    # Candidate nets: the home net and those above it in the same tree
+    set candidates {}
+    set net $home
+    for {set depth 0} {$depth < 16} {incr depth} {
+      lappend candidates $net
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(clkbuf_|clkfanout_)} [[$driver getInst] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set best ""
+    set best_offset 1e9
+    set report {}
+    foreach candidate $candidates {
+      set chain [far_chain_build $candidate $input $far_x $far_y $spacing_um $master far_trial]
+      estimate_parasitics -placement
+      set arrival [net_register_arrival $output_net $corner]
+      far_chain_remove $chain $input $home
+      set offset [expr {abs($arrival - $mean)}]
+      lappend report [format "%s %d %.3f" [$candidate getName] [llength $chain] $arrival]
+      if {$offset < $best_offset} {
+        set best $candidate
+        set best_offset $offset
+      }
+    }
+    set chain [far_chain_build $best $input $far_x $far_y $spacing_um $master clkchain_$serial]
+    incr serial
+    estimate_parasitics -placement
+    puts [format "clock: %s fed from %s through %d buffers, its registers at %.3f ns against the mean %.3f ns at %s (tried: %s)" \
+      [$far getName] [$best getName] [llength $chain] [net_register_arrival $output_net $corner] $mean $corner [join $report {, }]]
+  }
+}
+
+# A chain of buffers from net source to the pin sink, one every spacing_um
+# on the straight line from the source's driver to the sink; returns the
+# chain's instances, first to last.
+proc far_chain_build {source sink sink_x sink_y spacing_um master prefix} {
+  set db_block [ord::get_db_block]
+  set dbu [$db_block getDbUnitsPerMicron]
+  set driver NULL
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set distance [expr {abs($sink_x - $x0) + abs($sink_y - $y0)}]
+  set count [expr {int($distance / ($spacing_um * $dbu))}]
+  set chain {}
+  set net $source
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $db_block $master $name]
+    set branch [odb::dbNet_create $db_block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {int($x0 + $share * ($sink_x - $x0))}] [expr {int($y0 + $share * ($sink_y - $y0))}]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    set net $branch
+  }
+  $sink disconnect
+  $sink connect $net
+  return $chain
+}
+
+proc far_chain_remove {chain sink home} {
+  $sink disconnect
+  $sink connect $home
+  foreach buffer [lreverse $chain] {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}

@@ -34,3 +34,18 @@ close $fd
 set fd [open $report]
 puts [read $fd]
 close $fd
+
+# Port registers against the mean arrival, at each corner, in a block whose
+# setup gives a limit (the partition; the top has none yet and is not
+# checked here)
+if {[info exists cts_port_skew_limit]} {
+  set over 0
+  foreach corner $flow_corners {
+    incr over [check_port_register_skew $corner $cts_port_skew_limit $build_dir/reports/4_cts.txt]
+  }
+  if {$over > 0} {
+    error "cts: $over port registers more than $cts_port_skew_limit ns from the mean clock arrival (reports/4_cts.txt)"
+  }
+} else {
+  puts "cts: no port register check, since blocks/$block/setup.tcl sets no cts_port_skew_limit"
+}

@@ -39,3 +39,12 @@ close $fd
 foreach corner $flow_corners {
   report_clock_latency -scenes $corner >> $report
 }
+
+# Port registers against the mean arrival at each corner in function, on
+# sign-off's extraction, beside sign-off's limit of 0.5 ns, in a block that
+# the clock stage checks (reported, not a stop: sign-off judges it)
+if {$mode eq "func" && [info exists cts_port_skew_limit]} {
+  foreach corner $flow_corners {
+    check_port_register_skew $corner 0.5 $build_dir/reports/${stage}_${mode}.txt
+  }
+}

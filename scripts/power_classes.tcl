@@ -461,6 +461,8 @@ foreach inst $insts {
       set sub "flow, far-sink buffers (clkfar_*)"
     } elseif {[string match clkfanout_* $name]} {
       set sub "flow, fanout buffers (clkfanout_*)"
+    } elseif {[string match clkchain_* $name]} {
+      set sub "flow, far-sink chains (clkchain_*)"
     } elseif {[regexp {^clk_.*_(root|repeater_[0-9]+)$} $name]} {
       set sub "flow, branch roots and repeaters (clk_*)"
     } elseif {[string match clock_delay_* $name]} {

@@ -62,7 +62,16 @@ foreach net [$db_block getNets] {
 # far away: in one run the ungated tree put u_tables.precomp_enable_reg
 # 575 um from its leaf buffer, and its clock pin read 226 ps of slew at the
 # typical corner against the limit of 150 ps.
+# A far register first moves to a nearer leaf of its own tree where one has
+# room (rehome_far_clock_sinks). The rest get a buffer beside them, fed
+# through a chain of trunk buffers from the level of their tree that clocks
+# them nearest the mean (retap_far_clock_buffers): in the fourth RC
+# correlation attempt's final run the ungated tree had all its leaves above
+# y = 700 um, and the port register status_busy_reg near the bottom edge was
+# clocked 0.54 ns after the mean through 715 um of unrepeated wire.
+rehome_far_clock_sinks 150
 buffer_far_clock_sinks 150
+retap_far_clock_buffers 150 slow
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -54,6 +54,14 @@ set route_setup_margin 0.20
 set long_net_capacitance 0.030
 set long_net_buffer sg13g2_buf_4
 set hold_margin 0.05
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock
+# arrival at every corner. In the fourth RC correlation attempt's final run
+# the mean rose 0.17 ns from the clock stage's placement parasitics to
+# sign-off's extraction (2.015 to 2.185 ns at the slow corner), and the port
+# register status_busy_reg, 715 um from its tree on an unrepeated wire, from
+# 0.30 to 0.54 ns off the mean. The clock stage stops where a port register
+# is more than 0.28 ns from the mean: 0.5 ns less that rise and 0.05 ns.
+set cts_port_skew_limit 0.28
 # Clock gates sit two buffers below the clock port and their registers about
 # 1.65 ns below them at the slow corner. The power tree's first trial on the
 # release 1.1 placement put the datapath gate's clock pin at 0.36 ns and the

@@ -266,7 +266,50 @@ def read_lengths(path):
     return lengths
 
 
+def rescale_layer(path, layer, ratio, source):
+    """Give one layer of an existing rc.tcl a new ratio of detailed to estimator length.
+
+    The layer's capacitance is proportional to that ratio, so it is scaled by
+    the new ratio over the one its comment states; every other line stays.
+    """
+    with open(path) as existing:
+        lines = existing.read().split("\n")
+    comment = re.compile(rf"^(# {layer}: .*length ratio )([\d.]+)$")
+    setting = re.compile(rf"^(set_layer_rc -layer {layer} -resistance \S+ -capacitance )(\S+)$")
+    old_ratio = None
+    changed = 0
+    for index, line in enumerate(lines):
+        found = comment.match(line)
+        if found:
+            old_ratio = float(found.group(2))
+            lines[index] = f"{found.group(1)}{ratio:.3f}"
+            changed += 1
+    if old_ratio is None:
+        sys.exit(f"make_rc: no comment with the length ratio of {layer} in {path}")
+    for index, line in enumerate(lines):
+        found = setting.match(line)
+        if found:
+            lines[index] = f"{found.group(1)}{float(found.group(2)) * ratio / old_ratio:.5e}"
+            changed += 1
+    if changed != 2:
+        sys.exit(f"make_rc: expected one comment and one set_layer_rc line of {layer} in {path}, found {changed}")
+    header_end = next(index for index, line in enumerate(lines) if not line.startswith("#"))
+    lines.insert(header_end, f"# {layer}'s length ratio then set to {ratio:.3f} from {source} "
+                             f"(make_rc.py --rescale, from {old_ratio:.3f}).")
+    with open(path, "w") as output:
+        output.write("\n".join(lines))
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--rescale":
+        parser = argparse.ArgumentParser(description=rescale_layer.__doc__)
+        parser.add_argument("--rescale", dest="path", required=True, help="rc.tcl to change in place")
+        parser.add_argument("--layer", required=True)
+        parser.add_argument("--length-ratio", type=float, required=True)
+        parser.add_argument("--ratio-source", required=True, help="run whose lengths gave the ratio")
+        arguments = parser.parse_args()
+        rescale_layer(arguments.path, arguments.layer, arguments.length_ratio, arguments.ratio_source)
+        return
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rules", default=RULES)
     parser.add_argument("--lef", default=TECH_LEF)

@@ -4,9 +4,10 @@
 # extraction of that database), times the detailed over the estimator's length, times
 # 1.12 for the slow corner's max RC.
 # Units: kohm/um and pF/um for wires, kohm for one cut.
+# Metal1's length ratio then set to 0.441 from the fourth RC correlation attempt's final run (commit e3380aa: 15,666 um detailed against 27,029 um of global routes and 8,481 um of pin wires) (make_rc.py --rescale, from 0.474).
 
-# Metal1: 0.1195 fF/um from the rules, neighbour one track away on 13% of edges, length ratio 0.474
-set_layer_rc -layer Metal1 -resistance 6.87500e-04 -capacitance 6.58168e-05
+# Metal1: 0.1195 fF/um from the rules, neighbour one track away on 13% of edges, length ratio 0.441
+set_layer_rc -layer Metal1 -resistance 6.87500e-04 -capacitance 6.12346e-05
 # Metal2: 0.1541 fF/um from the rules, neighbour one track away on 35% of edges, length ratio 0.608
 set_layer_rc -layer Metal2 -resistance 4.40000e-04 -capacitance 1.08766e-04
 # Metal3: 0.1692 fF/um from the rules, neighbour one track away on 35% of edges, length ratio 1.045
