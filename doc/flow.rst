@@ -127,6 +127,13 @@ reports the figure on sign-off's extraction in function against sign-off's
 0.5 ns. The top sets no such limit and is not checked by the flow.
 ``scripts/port_skew.tcl`` runs the same check on a database after the clock
 tree.
+``electrical_violations`` counts slew, capacitance and fanout violations
+corner by corner for the stage reports, the ECO rounds' stop and the ECO's
+buffers beside drivers still over a limit. The timer's list of violators
+leaves out a pin that misses its limit by a hair (a table output's net at
+64.03 fF against 64 fF, which sign-off failed), while its verbose report of
+the worst pin shows it violated, so the worst pin of each kind is added from
+that report.
 ``buffer_long_gate_nets``, which global routing calls on a level that sets
 ``long_net_capacitance``, puts a buffer beside every combinational gate of
 drive 1 whose net carries more estimated wire capacitance than that, so that

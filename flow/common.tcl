@@ -81,21 +81,10 @@ proc stage_reports {stage} {
 
   # Electrical violations, counted from the checker's own list
   set rules $build_dir/reports/${stage}_rules.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $rules
-  set fd [open $rules]
-  set section none
-  array set violations {slew 0 capacitance 0 fanout 0}
-  foreach line [split [read $fd] \n] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
-      set section $kind
-    } elseif {[string match "*VIOLATED*" $line] && $section ne "none"} {
-      incr violations($section)
-    }
-  }
-  close $fd
+  set violations [electrical_violations $rules]
   set fd [open $report a]
   foreach kind {slew capacitance fanout} {
-    puts $fd "max_${kind}_violations $violations($kind)"
+    puts $fd "max_${kind}_violations [dict get $violations $kind]"
   }
   close $fd
 
@@ -867,4 +856,55 @@ proc far_chain_remove {chain sink home} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
   }
+}
+
+# Slew, capacitance and fanout violations at each corner. The checker's list
+# (-violators) and its counts leave out a pin that misses its limit by a
+# hair, which its verbose report of the worst pin shows as violated: in the
+# fifth RC correlation attempt's final run a table output's net read
+# 64.03 fF against its 64 fF limit at the slow corner, sign-off failed it,
+# and the flow's list was empty. So the worst pin of each kind is read from
+# the verbose report too, and added to the list where it is violated. Writes
+# the list to the file rules, in the checker's format, and returns the count
+# of each kind, a pin counted once for each corner where it fails.
+proc electrical_violations {rules} {
+  global flow_corners
+  set violations [dict create slew 0 capacitance 0 fanout 0]
+  set fd [open $rules w]
+  foreach corner $flow_corners {
+    tee -quiet -variable listed [list report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner]
+    tee -quiet -variable worst [list report_check_types -max_slew -max_capacitance -max_fanout -verbose -digits 5 -scenes $corner]
+    puts $fd "corner $corner"
+    puts $fd $listed
+    set pins [dict create]
+    set section none
+    foreach line [split $listed \n] {
+      if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+        set section $kind
+      } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && $section ne "none"} {
+        dict incr violations $section
+        dict set pins "$section $pin" 1
+      }
+    }
+    set section none
+    set pin ""
+    foreach line [split $worst \n] {
+      if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> kind]} {
+        set section $kind
+        set pin ""
+      } elseif {[regexp {^Pin (\S+)} $line -> pin]} {
+      } elseif {[regexp {^max (?:slew|capacitance|fanout)\s+(\S+)} $line -> limit]} {
+      } elseif {[regexp {^(?:slew|capacitance|fanout)\s+(\S+)} $line -> value]} {
+      } elseif {[regexp {^Slack\s+(\S+)\s+\(VIOLATED\)} $line -> slack] && $section ne "none" && $pin ne ""} {
+        if {![dict exists $pins "$section $pin"]} {
+          dict incr violations $section
+          puts $fd "max $section, worst pin of the verbose report, left out of the list above"
+          puts $fd "$pin $limit $value $slack (VIOLATED)"
+        }
+        set pin ""
+      }
+    }
+  }
+  close $fd
+  return $violations
 }

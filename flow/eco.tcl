@@ -24,8 +24,10 @@ foreach corner $flow_corners {
 source blocks/$block/eco.tcl
 
 proc eco_figures {label} {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
+  global build_dir
+  set violations [electrical_violations $build_dir/reports/5_3_eco_rules_now.txt]
+  set slew [dict get $violations slew]
+  set cap [dict get $violations capacitance]
   set line [format "eco %s: setup %s ns (tns %s), hold %s ns, %d slew and %d capacitance violations" $label \
     [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
     [sta::format_time [sta::worst_slack_cmd min] 3] $slew $cap]
@@ -191,7 +193,7 @@ lappend report_lines [eco_figures "after repair on the extraction"]
 # xor2_1 (the only size) that read 1.065 ns at sign-off, and it only resized
 # the driver of a 72 fF net on a table's output against its 64 fF limit.
 set violators_report $build_dir/reports/5_3_eco_slew_violators.txt
-report_check_types -max_slew -max_capacitance -violators > $violators_report
+electrical_violations $violators_report
 set fd [open $violators_report]
 set slew_nets [dict create]
 foreach line [split [read $fd] \n] {
