@@ -110,7 +110,36 @@ that every macro supply shape has a grid via. Four of them stop the flow:
 cells and repairs again without the rebuffering move. After global routing
 the chains stay, because ``remove_buffers`` crashes in the global router
 there. ``buffer_far_clock_sinks``, which both clock scripts call, gives a
-register far from its clock driver a buffer of its own.
+register far from its clock driver a buffer of its own. The partition's
+clock script runs two more steps around it. ``rehome_far_clock_sinks`` first
+moves a far register to the nearest leaf of its own tree that lies within
+150 um and has room under the fanout limit of 8. ``retap_far_clock_buffers``
+then feeds each far-sink buffer through a chain of trunk buffers, one every
+150 um, from the net of its tree (its own or one above it) that clocks its
+registers nearest the mean arrival at the slow corner; each choice is timed
+on placement parasitics with its chain built. Without it, a far-sink buffer
+hung on a wire of up to 715 um from a leaf at the other end of the die.
+``check_port_register_skew`` gives each register on a port path its clock
+arrival against the mean of all registers, in the way sign-off's clock check
+counts them; the clock stage stops where one is further from the mean than
+the block's ``cts_port_skew_limit`` at either corner, and the final timing
+reports the figure on sign-off's extraction in function against sign-off's
+0.5 ns. The top sets no such limit and is not checked by the flow.
+``scripts/port_skew.tcl`` runs the same check on a database after the clock
+tree.
+``electrical_violations`` counts slew, capacitance and fanout violations
+corner by corner for the stage reports, the ECO rounds' stop and the ECO's
+buffers beside drivers still over a limit. The timer's list of violators
+leaves out a pin that misses its limit by a hair (a table output's net at
+64.03 fF against 64 fF, which sign-off failed), while its verbose report of
+the worst pin shows it violated, so the worst pin of each kind is added from
+that report.
+``buffer_long_gate_nets``, which global routing calls on a level that sets
+``long_net_capacitance``, puts a buffer beside every combinational gate of
+drive 1 whose net carries more estimated wire capacitance than that, so that
+a long wire hangs on a stronger output. The estimate's one capacitance per
+layer misreads a long wire by up to 40%, and on the weakest gates that error
+is a large part of the stage's delay (RC correlation record).
 ``sram_metal1_keepout`` puts a 0.3 um Metal1 obstruction around every SRAM,
 because the tables' wide Metal1 at their edges needs more space (rule M1.e)
 than their LEF tells the router.
@@ -236,6 +265,10 @@ margin check below holds the three setup margins to the final slack. The
 partition's clock gates sit two buffers below its clock port and their
 registers about 1.65 ns below them at the slow corner, which is the advance
 that placement gives the gates' enables.
+
+The partition's ``setup.tcl`` also sets ``long_net_capacitance`` (30 fF,
+about 150 um of wire) and ``long_net_buffer`` (``sg13g2_buf_4``) for
+``buffer_long_gate_nets`` at global routing; the top sets neither.
 
 The implementation constraints (``flow.sdc``) add what only the flow needs.
 At the top they ask hold repair for 0.15 ns beyond the 50 ps uncertainty at
