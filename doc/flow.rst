@@ -69,6 +69,13 @@ nominal, because the stage margins were set on it. The script reads
 same database, so ``rc.tcl`` is written again after ``make rc-correlation``
 on a new routed partition, and the same check then holds it against
 extraction. The present ``rc.tcl`` names the database it was measured on.
+``make_rc.py --rescale rc.tcl --layer NAME --length-ratio R --ratio-source
+TEXT`` gives one layer of an existing ``rc.tcl`` a new length ratio, scaling
+its capacitance by the new ratio over the one its comment states, and adds a
+header line naming the run the ratio came from; it stops on a file without
+that layer's comment and setting. Metal1 was set so to the fourth RC
+correlation attempt's ratio, 0.441, since that layer does not enter the
+placement's wire RC and a change there leaves placement as it was.
 
 Shared scripts
 ~~~~~~~~~~~~~~

@@ -272,8 +272,8 @@ picture were lost with the machine that ran it; its figures were noted from
 them at the time, and a rebuild of the partition from the same commit
 repeated its partition figures exactly.
 
-Release 1.2, fifth RC correlation attempt (not adopted)
-=======================================================
+Release 1.2, fifth and sixth RC correlation runs
+================================================
 
 Commit ed438ac, on the fourth attempt's flow, feeds the partition's
 far-sink clock buffers through buffer chains from the tree level that
@@ -304,8 +304,17 @@ of violators leaves out, so the flow's ECO did not see it.
 Power was 39.146 mW in the partition and 169.16 mW at the top, under both
 goals; setup +0.088 and +0.054 ns, hold +0.016 and +0.018 ns. The run
 record "RC correlation on the routed partition" has the clock changes, the
-check and a stage-by-stage account of the endpoint error. Release 1.2 stays
-commit ec56ceb, and main's flow files stay release 1.2's.
+check and a stage-by-stage account of the endpoint error.
+
+Commit 0a927e4 fixed the flow's count of electrical violations, and one
+``make signoff`` from a clean clone of it, with ``build/`` empty, ran in 90
+minutes: ``SIGNOFF PASS edge_channel: 29 passed`` and ``SIGNOFF PASS
+baobab_tg: 30 passed``, power 39.147 mW and 169.04 mW, setup +0.088 and
++0.047 ns, hold +0.016 and +0.025 ns, port skew 0.309 and 0.329 ns. Every
+other step passed but RC correlation (every layer within 2.7%, 12 of 209
+endpoints beyond 225 ps). Its flow is main's now; release 1.2 stays commit
+ec56ceb. ``signoff run --release`` was not run on this build, since it is
+not a release.
 
 Release 1.2, first final run
 ============================

@@ -38,6 +38,8 @@ partition, RC attempt 4 sign-off FAIL   +0.069   0.000    +0.033    0         0 
 top, RC attempt 4       sign-off FAIL   +0.050   0.000    +0.023    0         0     255,400    rc_correlation.rst
 partition, RC attempt 5 sign-off FAIL   +0.088   0.000    +0.016    0         0     367,890    rc_correlation.rst
 top, RC attempt 5       sign-off FAIL   +0.054   0.000    +0.018    0         0     258,220    rc_correlation.rst
+partition, main 0a927e4 sign-off PASS   +0.088   0.000    +0.016    0         0     367,908    rc_correlation.rst
+top, main 0a927e4       sign-off PASS   +0.047   0.000    +0.025    0         0     255,204    rc_correlation.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -83,3 +85,8 @@ ratio). Every layer of RC correlation passed and 12 endpoints missed; the
 partition failed sign-off on one SRAM output's capacitance (64.03 fF
 against 64 fF), the top only on the partition's verdict. It was not
 adopted.
+
+Partition and top "main 0a927e4" are a final run of commit 0a927e4, the
+fifth attempt with the flow's count of electrical violations fixed. Both
+levels passed sign-off and RC correlation missed on 12 endpoints; its flow
+is main's, and the release stays commit ec56ceb.

@@ -37,8 +37,10 @@ the top, in place of `sg13g2_buf_16` throughout, which cut clock power from
 figures that the floorplan and the target check hold. The plan's section
 Power gives each measure and its cost, the run record
 [Power](runs/power.rst) the analysis by class, and the integration notes
-the new clock insertion figures. Commits after ec56ceb change only
-documents, records, the pending list and the flat timing check's report.
+the new clock insertion figures. Commits after ec56ceb change documents,
+records, the pending list and the flat timing check's report, and the
+partition's flow in the RC correlation attempts that the README's open
+items list.
 `signoff run --release` on both levels of that build: `SIGNOFF PASS
 edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31 passed`.
 
@@ -67,11 +69,16 @@ Still open, with its figure in `signoff/pending`:
   register check at the clock stage, Metal1 at the new length ratio) passed
   every layer (Metal1 +0.3%) and the port skew (0.310 ns), but 12 of 209
   endpoints missed and the partition failed sign-off on one SRAM output's
-  capacitance (64.03 fF against 64 fF), so it was not adopted either. The
-  endpoint error comes from whole units' nets reading heavy or light
-  together, which one capacitance per layer cannot follow. Main's flow files
-  are release 1.2's
+  capacitance (64.03 fF against 64 fF). With the flow's count of electrical
+  violations fixed (commit 0a927e4), a final run ended `SIGNOFF PASS` at
+  both levels (power 39.147 and 169.04 mW), every layer within 2.7%, and
+  the same 12 of 209 endpoints beyond 225 ps. The endpoint error comes from
+  whole units' nets reading heavy or light together, which one capacitance
+  per layer cannot follow
   ([RC correlation](runs/rc_correlation.rst)).
+
+Main's flow is commit 0a927e4's, whose final run is recorded beside the
+release's; release 1.2 stays commit ec56ceb and builds at that commit.
 
 ## Sizes
 
@@ -151,16 +158,22 @@ states the full rule.
   slack, not once their 0.03 ns hold margin is met. The first final run of
   release 1.2 ended the top's hold at +0.000055 ns; the final run ended at
   +0.030 and +0.033 ns.
-* The RC correlation's layer RC was calibrated on the first release build's
-  database, and Metal1's estimate follows each run's global routes. One
-  capacitance per layer also leaves the estimate of single paths up to
-  0.48 ns off extraction either way.
+* Main's layer RC was fitted to release 1.2's final run, with Metal1 set
+  to the fourth attempt's length ratio; Metal1's estimate follows each
+  run's global routes, and its ratio fell in every run until only Metal1
+  was changed. One capacitance per layer also leaves the estimate of single
+  paths up to 0.48 ns off extraction either way (release 1.2's layer RC
+  was calibrated on the first release build's database).
 * In the fifth RC correlation attempt's final run, the flow's final timing
   and its ECO round counted no capacitance violation on sign-off's
   extraction, where sign-off read one SRAM output's net at 64.03 fF against
   64 fF: the timer's list of violators leaves out a pin that misses its
-  limit by a hair. Release 1.2's flow counts from that list too, and may
-  miss such a net again.
+  limit by a hair. Main's flow adds the worst pin of the timer's verbose
+  report, one for each kind and corner; a second such pin at the same
+  corner would still be left out. Release 1.2's flow counts from the list
+  alone.
+* The clock stage's port register check holds the partition only; the top
+  sets no limit for it, and its port skew is judged by sign-off alone.
 * The router's antenna repair and sign-off's antenna check do not see the
   nets into the partition's tables or across the partitions' edges, since
   the macros' views carry no antenna areas. Diodes placed by script beside
