@@ -144,9 +144,10 @@ Second review
        macros sample it, which can disturb stored words; simulation keeps the
        contents.
      - serious, fixed
-     - Registers that drive SRAM pins have no asynchronous reset and the
-       enables are cleared synchronously, so tables survive a word reset as
-       the interface states. Simulation can't show the disturbance itself.
+     - Registers that drive SRAM pins have no asynchronous reset, and every
+       input of theirs changes only at a clock edge, so tables survive a word
+       reset as the interface states. Zero-delay simulation can't show the
+       disturbance itself.
      - partition ``reset`` (reset 100 ps before an edge, run without
        rewriting the tables); the absence of reset pins on those registers is
        held by the scan and floorplan target check
@@ -155,8 +156,8 @@ Second review
        word side after its reset and started the pattern.
      - serious, fixed
      - After its reset the word side ignores the request until it has seen it
-       low, and the APB side's copy of the word reset asserts at once, so even
-       a short pulse ends the access with PSLVERR.
+       low, and the APB side samples its copy of the word reset at the next
+       pclk edge, so even a short pulse ends the access with PSLVERR.
      - top ``word_reset`` (reset pulse during a pending CTRL write)
 
 Review of the changes after the first full pass

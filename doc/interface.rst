@@ -190,21 +190,26 @@ released through a two-flop synchronizer in its own domain. While
 * clears every register, the FIFO (level 0), the expander, the SSC generator
   and every channel's state. A channel's pin state returns to drive off
   (level 0, drive 0) and its outputs carry no transition. The tables keep
-  their contents: no SRAM input moves except at a ``clk`` edge, and every SRAM
-  enable is 0 from the first edge of the reset.
+  their contents. Every SRAM input changes only at a ``clk`` edge, an access
+  that was registered before the reset asserted may still complete, and
+  every SRAM enable is 0 from the second ``clk`` edge after the assertion
+  (the third if ``rst_n`` falls just before an edge).
 * ``vec_ready`` is 0 from the reset's assertion until after its release. No
   vector is accepted while the word domain is in reset.
-* The APB side holds a copy of the word reset that asserts at once and is
-  released two ``pclk`` edges after ``rst_n`` rises. An access that is in its
-  access phase while that copy is asserted ends with PSLVERR after one wait
-  state, has no effect and reads 0. An access that was waiting for the word domain when the
-  reset asserted ends the same way; a table write among them may or may not
-  have been written, and no other write survives the reset. A request that
-  the word domain sees after its reset is ignored until it has been seen low,
-  so a refused access never takes effect later.
+* The APB side samples the word reset at every ``pclk`` edge. Its copy
+  asserts at the first ``pclk`` edge after ``rst_n`` falls (the second if
+  ``rst_n`` falls just before that edge), even for a pulse shorter than a
+  ``pclk`` period, and is released three ``pclk`` edges after ``rst_n``
+  rises. An access that is in its access phase while that copy is asserted
+  ends with PSLVERR after one wait state, has no effect and reads 0. An
+  access that was waiting for the word domain when the copy asserted ends the
+  same way. A table write among them may or may not have been written, and
+  no other write survives the reset. A request that the word domain sees
+  after its reset is ignored until it has been seen low, so a refused access
+  never takes effect later.
 * An access whose setup phase is at the first ``pclk`` edge after ``rst_n``
-  rises ends with PSLVERR. An access whose response was already registered
-  on the APB side when ``rst_n`` asserts ends as that response says.
+  rises ends with PSLVERR. An access whose response was registered on the
+  APB side before the copy asserted ends as that response says.
 
 ``presetn`` alone (APB domain):
 
@@ -254,7 +259,8 @@ Port                    Dir   Width Meaning
 A word presented with ``word_valid`` at 1 before edge e has its edges on
 ``edge_*`` after edge e + 9. The partition accepts one word every cycle.
 The partition leaves reset two ``clk`` edges after its ``rst_n`` rises, and
-words presented at those edges are ignored. ``status_collision`` is 1 in the
+words presented at those edges are ignored. A table write presented at one
+of the first three edges after ``rst_n`` rises is ignored too. ``status_collision`` is 1 in the
 same cycle as the output word that had the collision. ``ctrl_start_offset`` is
 taken with the first word of a run.
 A run starts with the first word whose ``word_valid`` follows a cycle with

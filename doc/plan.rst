@@ -125,8 +125,11 @@ Each domain's reset asserts asynchronously and is released by a two-flop
 synchronizer in its own domain, bypassed while ``scan_mode`` is 1. A partition
 receives the synchronized word reset and retimes it through two flops of its
 own, with the same bypass. The registers that drive SRAM pins have no reset,
-and the SRAM enables are cleared synchronously, so a reset can't move an SRAM
-input between clock edges.
+and every input of theirs changes only at a clock edge. Their logic reads the
+reset through a sampling flop, and the registers it reads clear synchronously
+or have no reset. So a reset can't move an SRAM input between clock edges or
+mix old and cleared inputs at one edge. For the same reason the APB side
+reads its copy of the word reset only through a ``pclk`` flop.
 
 Clock gates are one wrapper around ``sg13g2_slgcp_1``, whose test enable is
 ``scan_en``. The partition gates its datapath while the channel is stopped and
@@ -137,7 +140,7 @@ Every crossing between ``clk`` and ``pclk`` goes through the APB handshake:
 the request and acknowledge each pass a two-flop synchronizer, and the
 address, data and direction are held stable in flops without reset while the
 request is up. The interrupt and the APB side's copy of the word reset pass
-two-flop synchronizers.
+two-flop synchronizers, and that copy is sampled once more before use.
 
 Top pipeline
 ------------
@@ -149,7 +152,8 @@ T0    vector port registers (``vec_valid``, ``vec_data``); ``vec_ready`` is
       registered from the skid buffer's room
 T1    two-entry skid buffer; FIFO write to the SRAMs, or bypass into the
       prefetch buffer; SRAM read data captured into the prefetch buffer
-T2    repeat expander: the present vector and its remaining count
+T2    repeat expander: the present vector and its remaining count, and the
+      SSC offset that the word carries, taken with the same CTRL value
 T3    broadcast registers: each channel's word, word valid, the SSC offset
       and the table-write bus, one set per channel, placed near its partition
 ===== ==================================================================

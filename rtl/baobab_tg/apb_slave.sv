@@ -1,8 +1,8 @@
 // APB slave in the pclk domain, the requesting side of the four-phase handshake.
 // An access raises the request once the previous acknowledge has been seen low,
-// and ends in the cycle after the acknowledge is seen high. While the copy of the
-// word reset is asserted, an access in its access phase ends at once with an error.
-// The acknowledge synchronizer resets to 1, so that after presetn no request
+// and ends in the cycle after the acknowledge is seen high. While the sampled copy
+// of the word reset is asserted, an access in its access phase ends at once with an
+// error. The acknowledge synchronizer resets to 1, so that after presetn no request
 // rises before the word domain has closed the handshake that the reset cut short.
 module apb_slave (
   input  logic        pclk,
@@ -29,6 +29,7 @@ module apb_slave (
 );
 
   logic acknowledge_seen;
+  logic word_reset_seen_n;
   logic refuse;
   logic answer;
   logic raise;
@@ -51,10 +52,20 @@ module apb_slave (
     .q(apb_irq)
   );
 
+  // Word reset as the access logic sees it
+  // word_reset_n asserts asynchronously, so the access logic reads it only
+  // through this flop. A single stage keeps it ahead of the acknowledge
+  // synchronizer, which the word reset sets at the same moment, so a cut access
+  // is refused before the reset's acknowledge can answer it. The flop has a
+  // whole pclk period to settle before any register takes its value.
+  always_ff @(posedge pclk) begin
+    word_reset_seen_n <= word_reset_n;
+  end
+
   // Access control
-  assign refuse = !apb_pready & apb_psel & apb_penable & !word_reset_n;
+  assign refuse = !apb_pready & apb_psel & apb_penable & !word_reset_seen_n;
   assign answer = !apb_pready & request & acknowledge_seen & !refuse;
-  assign raise = !apb_pready & apb_psel & !request & !acknowledge_seen & word_reset_n;
+  assign raise = !apb_pready & apb_psel & !request & !acknowledge_seen & word_reset_seen_n;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -69,7 +69,7 @@ module baobab_tg
   logic [159:0] word;
   logic         underflow;
   logic         marker;
-  logic [15:0]  offset;
+  logic [15:0]  word_offset;
 
   // Registers and handshake
   logic         request;
@@ -175,10 +175,10 @@ module baobab_tg
     .rst_n(word_rst_n),
     .scan_en(scan_en),
     .enable(ssc_enable),
-    .advance(|word_run),
+    .advance(|run),
     .step(ssc_step),
     .limit(ssc_limit),
-    .offset(offset)
+    .word_offset(word_offset)
   );
 
   // APB
@@ -241,7 +241,7 @@ module baobab_tg
       .scan_en(scan_en),
       .sent(word_run[n]),
       .field(word[40*n+:40]),
-      .offset(offset),
+      .offset(word_offset),
       .run(run[n]),
       .start_offset(start_offset),
       .table_load(table_load[n]),

@@ -36,26 +36,31 @@ module channel_broadcast (
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
       word_format <= 32'd0;
-      word_timing_set <= 8'd0;
       ssc_offset <= 16'd0;
       ctrl_run <= 1'b0;
       ctrl_start_offset <= 5'd0;
-      table_write <= 1'b0;
       partition_busy_seen <= 1'b0;
       collision <= 1'b0;
     end else begin
-      word_valid <= sent;
       word_format <= field[31:0];
-      word_timing_set <= field[39:32];
       ssc_offset <= offset;
       ctrl_run <= run;
       ctrl_start_offset <= start_offset;
-      table_write <= table_load;
       partition_busy_seen <= partition_busy;
       collision <= partition_collision;
     end
+  end
+
+  // Registers that feed the partition's SRAM pins
+  // They have no asynchronous reset, so that a word reset moves them only at a
+  // clock edge. Their sources are cleared by the reset, so word_valid and
+  // table_write are 0 from the first edge of a reset.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    word_valid <= sent;
+    word_timing_set <= field[39:32];
+    table_write <= table_load;
   end
 
   // Table entry, loaded with each accepted write
@@ -66,16 +71,10 @@ module channel_broadcast (
     .gated_clk(entry_clk)
   );
 
-  always_ff @(posedge entry_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_select <= 1'b0;
-      table_index <= 8'd0;
-      table_data <= 64'd0;
-    end else begin
-      table_select <= entry_select;
-      table_index <= entry_index;
-      table_data <= entry_data;
-    end
+  always_ff @(posedge entry_clk) begin
+    table_select <= entry_select;
+    table_index <= entry_index;
+    table_data <= entry_data;
   end
 
   assign busy = word_valid | partition_busy_seen;

@@ -1,7 +1,8 @@
 // APB registers in the word domain, and this domain's side of the four-phase handshake.
 // The acknowledge follows the synchronized request one cycle later, and an access
 // is served in the cycle where the request is up and the acknowledge still down.
-// The acknowledge resets to 1, so after a word reset a request is ignored until it has dropped.
+// The request synchronizer and the acknowledge reset to 1, so after a word reset a
+// request is ignored until it has been seen low.
 module register_block (
   input  logic        clk,
   input  logic        rst_n,
@@ -69,7 +70,9 @@ module register_block (
   logic        high_clk;
 
   // Handshake
-  bit_sync u_request_sync (
+  bit_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(request),

@@ -1,7 +1,9 @@
 // SSC profile generator: a clamped triangle between -LIMIT and +LIMIT.
-// The offset moves by STEP once for every word that the expander sends, and
-// turns at the limit it reaches or passes. While SSC_EN is clear the offset is
-// held at 0 with the direction up. The sums are 18 bits wide, so none overflows.
+// At each edge where the expander loads a word, we register the present offset
+// beside that word (0 while SSC_EN is clear) and then move the offset by STEP,
+// turning at the limit it reaches or passes. Enable and advance are the CTRL
+// values that the expander sees at the same edge, so every word's offset follows
+// the CTRL value that decided the word. The sums are 18 bits wide, so none overflows.
 module ssc_generator (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,9 +12,10 @@ module ssc_generator (
   input  logic        advance,
   input  logic [15:0] step,
   input  logic [14:0] limit,
-  output logic [15:0] offset
+  output logic [15:0] word_offset
 );
 
+  logic [15:0]        offset;
   logic               falling;
   logic signed [17:0] present;
   logic signed [17:0] step_wide;
@@ -22,6 +25,7 @@ module ssc_generator (
   logic               reached;
   logic               update;
   logic               profile_clk;
+  logic               word_clk;
 
   // Next offset
   assign present = 18'(signed'(offset));
@@ -53,6 +57,22 @@ module ssc_generator (
       falling <= !falling;
     end else begin
       offset <= 16'(moved);
+    end
+  end
+
+  // Offset of the word loaded at this edge
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_offset <= 16'd0;
+    end else begin
+      word_offset <= enable ? offset : 16'd0;
     end
   end
 

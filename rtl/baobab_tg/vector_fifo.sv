@@ -35,6 +35,7 @@ module vector_fifo (
   logic         issue;
   logic         bypass;
   logic         store;
+  logic         reset_seen_n;
 
   logic         sram_enable;
   logic         sram_write;
@@ -61,11 +62,17 @@ module vector_fifo (
   assign store = candidate_valid & !room & !store_full;
   assign consume = bypass | store;
 
-  // Macro pin registers, without reset. The decisions are 0 while the
-  // control state is in reset, so the enable clears at the first edge.
+  // Reset as the macro pin logic sees it
   always_ff @(posedge clk) begin
-    sram_enable <= issue | store;
-    sram_write <= store;
+    reset_seen_n <= rst_n;
+  end
+
+  // Macro pin registers, without reset
+  // Every input changes only at a clock edge, so a word reset can't mix old
+  // and cleared decisions at one edge. The enable is 0 from its second edge.
+  always_ff @(posedge clk) begin
+    sram_enable <= reset_seen_n & (issue | store);
+    sram_write <= reset_seen_n & store;
     sram_address <= store ? write_pointer[7:0] : read_pointer[7:0];
   end
 
@@ -144,23 +151,32 @@ module vector_fifo (
   // at once, so the level is exact at every edge.
   assign level = counted + 9'(arrival);
 
-  // Pointers, reads in flight and level
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Pointers and reads in flight
+  // The macro pin registers decide from these, so they clear at the edge after
+  // the sampled reset rather than asynchronously.
+  always_ff @(posedge clk) begin
+    if (!reset_seen_n) begin
       write_pointer <= 9'd0;
       read_pointer <= 9'd0;
       read_issued <= 1'b0;
       read_landing <= 1'b0;
       prefetch_count <= 3'd0;
-      prefetch_write <= 2'd0;
-      prefetch_read <= 2'd0;
-      counted <= 9'd0;
     end else begin
       write_pointer <= write_pointer + 9'(store);
       read_pointer <= read_pointer + 9'(issue);
       read_issued <= issue;
       read_landing <= read_issued;
       prefetch_count <= prefetch_count + 3'(read_landing) + 3'(bypass) - 3'(take);
+    end
+  end
+
+  // Prefetch slots and level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_write <= 2'd0;
+      prefetch_read <= 2'd0;
+      counted <= 9'd0;
+    end else begin
       prefetch_write <= bypass_slot + 2'(bypass);
       prefetch_read <= prefetch_read + 2'(take);
       counted <= counted + 9'(arrival) - 9'(take);

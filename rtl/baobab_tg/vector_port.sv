@@ -26,17 +26,18 @@ module vector_port (
   logic         second_load;
   logic         first_clk;
   logic         second_clk;
+  logic         reset_seen_n;
 
-  // Input registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= vec_valid & vec_ready;
-    end
+  // Reset as the FIFO's decisions see it
+  always_ff @(posedge clk) begin
+    reset_seen_n <= rst_n;
   end
 
+  // Input registers
+  // The FIFO's macro pin registers decide from the valid and the skid count,
+  // so both clear at the edge after the sampled reset rather than asynchronously.
   always_ff @(posedge clk) begin
+    input_valid <= reset_seen_n & vec_valid & vec_ready;
     input_data <= vec_data;
   end
 
@@ -73,14 +74,16 @@ module vector_port (
     skid_second <= input_data;
   end
 
+  always_ff @(posedge clk) begin
+    skid_count <= reset_seen_n ? skid_count_next : 2'd0;
+  end
+
   // A vector accepted now lands in the input registers one cycle later, so
   // ready assumes that any offer in this cycle is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
       vec_ready <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
       vec_ready <= (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & !vec_ready);
     end
   end

@@ -121,12 +121,10 @@ module edge_channel
   end
 
   // Status
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      status_busy <= 1'b0;
-    end else begin
-      status_busy <= run_p0 || stages_pending;
-    end
+  // Without asynchronous reset, because the tables' write logic reads it. The
+  // reset clears its sources, so it is 0 from the first edge of a reset.
+  always_ff @(posedge clk) begin
+    status_busy <= run_p0 || stages_pending;
   end
 
   // Tables, read at P1 and captured at P2

@@ -1,8 +1,8 @@
 // Pre-compensation and edge-offset tables of one channel
 // Both single-port tables are read at the timing set of every valid word and written from the table-write port
-// while the channel is idle. The registers on the SRAM pins have no asynchronous reset, so a word reset never moves
-// an SRAM input between clock edges, and a reset clears the enables at the next edge. The read data is captured at
-// P2 directly from the macro pins.
+// while the channel is idle. Every input of the SRAM pin registers changes only at a clock edge: the reset enters
+// the write logic through a sampling flop, and the ports come from registers without asynchronous reset. So a word
+// reset can't mix old and cleared inputs at one edge. The read data is captured at P2 directly from the macro pins.
 module edge_channel_tables (
   input  logic        clk,
   input  logic        datapath_clk,
@@ -19,10 +19,18 @@ module edge_channel_tables (
   output logic [31:0] deskew_p2
 );
 
+  // Reset as the write logic sees it
+  // A read has no effect, so only writes wait for this copy, one edge after the partition leaves reset.
+  logic reset_seen_n;
+
+  always_ff @(posedge clk) begin
+    reset_seen_n <= reset_n;
+  end
+
   // A write in the cycle of a valid word would take its read, so it is dropped like a write while busy
   logic accept;
 
-  assign accept = reset_n && table_write && !busy && !word_valid;
+  assign accept = reset_seen_n && table_write && !busy && !word_valid;
 
   // SRAM pin registers
   logic       precomp_enable;
@@ -31,8 +39,8 @@ module edge_channel_tables (
   logic [7:0] address;
 
   always_ff @(posedge clk) begin
-    precomp_enable <= reset_n && (word_valid || (accept && !table_select));
-    deskew_enable <= reset_n && (word_valid || (accept && table_select));
+    precomp_enable <= word_valid || (accept && !table_select);
+    deskew_enable <= word_valid || (accept && table_select);
     write <= accept;
     address <= accept ? table_index : word_timing_set;
   end
