@@ -45,6 +45,10 @@ Port                     Dir   Width Clock   Meaning
 ``scan_out``             out   20    both    one bit a chain
 ======================== ===== ===== ======= ==============================================
 
+Either clock may run slower than stated, at any ratio to the other. ``pclk``
+may stop between accesses, and ``clk`` while the expander is stopped and no
+access is pending. The block carries on when they resume.
+
 Scan chains 0 to 15 are the partitions' (chain 4n+c is chain c of channel n),
 chains 16 to 18 are the top's ``clk`` chains and chain 19 its ``pclk`` chain.
 In function ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is ignored.
@@ -68,7 +72,8 @@ Vector stream and FIFO
 ----------------------
 
 A vector is accepted at every edge where ``vec_valid`` and ``vec_ready`` are
-both 1. ``vec_ready`` is 0 while the word domain is in reset and until the
+both 1. ``vec_valid`` may fall, and ``vec_data`` change, in a cycle without a
+transfer. ``vec_ready`` is 0 while the word domain is in reset and until the
 vector path can take a vector again. Accepted vectors are sent in order, never
 lost, duplicated or reordered.
 
@@ -82,6 +87,9 @@ buffer in flops at its output. Its throughput follows these rules.
 * While the SRAMs hold no vector and no SRAM read is in flight, an accepted
   vector goes straight to the prefetch buffer. A stream with every repeat
   count 1 then runs at one vector accepted and one vector sent each cycle.
+  Such a vector is in the prefetch buffer at once, and a running expander
+  that owes no words of an earlier vector takes it two cycles after the edge
+  that accepted it.
 * While the SRAMs hold vectors, a read is issued whenever the prefetch buffer
   has room for its data, and a vector is written only in a cycle without a
   read. When the last stored vector has been read and its read is still in
@@ -148,13 +156,14 @@ Offset      Name             Access Fields (reset value 0 everywhere)
 =========== ================ ====== =========================================================
 ``0x000``   CTRL             RW     [3:0] RUN, one bit a channel; [8] SSC_EN;
                                     [20:16] START_OFFSET
-``0x004``   STATUS           RO/W1C [3:0] BUSY (RO): channel n runs or its pipeline still
-                                    holds a word; [4] UNDERFLOW; [5] MARKER;
+``0x004``   STATUS           RO/W1C [3:0] BUSY (RO): channel n runs, or a word or
+                                    overflow edge is in its pipeline before the
+                                    output register; [4] UNDERFLOW; [5] MARKER;
                                     [11:8] COLLISION, one bit a channel. Bits 11:4 are
                                     sticky and cleared by writing 1.
 ``0x008``   FIFO_LEVEL       RO     [9:0] vectors accepted and not yet taken by the expander
 ``0x00C``   IRQ_ENABLE       RW     [0] underflow, [1] marker, [2] collision
-``0x010``   SSC_STEP         RW     [15:0] STEP
+``0x010``   SSC_STEP         RW     [15:0] STEP, unsigned
 ``0x014``   SSC_LIMIT        RW     [14:0] LIMIT
 ``0x020``   TABLE_DATA_LO    RW     [31:0] entry bits 31:0
 ``0x024``   TABLE_DATA_HI    RW     [31:0] entry bits 63:32
@@ -162,18 +171,19 @@ Offset      Name             Access Fields (reset value 0 everywhere)
                                     1 edge offset); [13:12] CHANNEL. Reads 0.
 =========== ================ ====== =========================================================
 
-Unused register bits read 0. A write to FIFO_LEVEL, or to the BUSY bits of
-STATUS, has no effect and ends OKAY. ``apb_prdata`` is defined only in the
-cycle in which ``apb_pready`` ends a read; at other times it must be ignored. ``apb_irq`` is 1 while (UNDERFLOW and enable 0)
-or (MARKER and enable 1) or (any COLLISION bit and enable 2); it follows the
-flags two to three ``pclk`` cycles later.
+Unused register bits read 0 and ignore writes. A write to FIFO_LEVEL, or to
+the BUSY bits of STATUS, has no effect and ends OKAY. ``apb_prdata`` is
+defined only in the cycle in which ``apb_pready`` ends a read, and must be
+ignored at other times. ``apb_irq`` is 1 while (UNDERFLOW and enable 0) or
+(MARKER and enable 1) or (any COLLISION bit and enable 2). It changes at the
+second or third ``pclk`` edge after the ``clk`` edge that follows the change
+of a flag or enable.
 
 A write to TABLE_WRITE writes the pre-compensation entry {TABLE_DATA_HI,
 TABLE_DATA_LO} or the edge-offset entry TABLE_DATA_LO of timing set INDEX in
 channel CHANNEL. It is accepted only while that channel is stopped (RUN bit 0
-and BUSY bit 0). Otherwise it ends with PSLVERR and has no effect. An accepted
-table write is in the table before its APB access ends, so a run started by a
-later access reads the new entry. The tables can't be read over APB.
+and BUSY bit 0). Otherwise it ends with PSLVERR and has no effect. A run
+started by a later access reads the new entry. The tables can't be read over APB.
 
 Table contents are undefined after power-up and must be written before use.
 They survive a word reset (see Resets).
@@ -220,9 +230,11 @@ released through a two-flop synchronizer in its own domain. While
   its address, data and direction are held in flops without reset.
 * An access that starts while the APB side is still in reset, including in the
   first cycle after ``presetn`` rises, waits (``apb_pready`` 0) until the APB
-  side leaves reset and then completes normally. So a master that holds an
-  access across ``presetn`` sees it completed once after the reset, and a
-  write that had already landed before the reset lands a second time.
+  side leaves reset. It then ends with PSLVERR if the APB side's copy of the
+  word reset is asserted in its access phase, and completes normally
+  otherwise. So a master that holds an access across ``presetn`` alone sees
+  it completed once after the reset, and a write that had already landed
+  before the reset lands a second time.
 
 Channel partition ports
 -----------------------

@@ -107,9 +107,12 @@ when more than 64 remain. The choices allowed are:
   between the setup phase of its access and three edges after its end;
 * the expander takes the oldest vector if it was accepted three or more
   cycles before. If it was accepted exactly two cycles before, the expander
-  must take it when the FIFO was empty when it arrived (a vector then reaches
-  the pins exactly 13 cycles after it was accepted), and may take it or send
-  an idle word otherwise. In every other case it sends an idle word.
+  must take it when it went straight to the prefetch buffer and the expander
+  owed no words of an earlier vector (a vector then reaches the pins exactly
+  13 cycles after it was accepted). The bench knows that a vector went
+  straight there when the FIFO was empty at its arrival, and otherwise
+  allows the expander to take it or to send an idle word. In every other
+  case it sends an idle word.
 
 A word taken by the expander at cycle t is expected on ``chN_edge_*`` after
 edge t + 11. STATUS and FIFO_LEVEL reads are checked after the model has
