@@ -252,7 +252,7 @@ clock, so the clock must run for the block to leave reset.
      - The channel state is cleared and its outputs carry no transition,
        with drive off. Words at the two retiming edges are ignored.
    * - ``rst_n``, the APB side's copy
-     - the second ``pclk`` edge after the pin rises
+     - the third ``pclk`` edge after the pin rises
      - APB accesses end with PSLVERR after one wait state, have no effect
        and read 0.
    * - ``presetn``
