@@ -150,7 +150,9 @@ Second review
        disturbance itself.
      - partition ``reset`` (reset 100 ps before an edge, run without
        rewriting the tables); the absence of reset pins on those registers is
-       held by the scan and floorplan target check
+       held by the scan and floorplan target check; the ``reset-skew`` check
+       cuts a table write with a reset that reaches each register at its own
+       time
    * - R5
      - An APB write answered with PSLVERR during a word reset still reached the
        word side after its reset and started the pattern.
@@ -158,7 +160,9 @@ Second review
      - After its reset the word side ignores the request until it has seen it
        low, and the APB side samples its copy of the word reset at the next
        pclk edge, so even a short pulse ends the access with PSLVERR.
-     - top ``word_reset`` (reset pulse during a pending CTRL write)
+     - top ``word_reset`` (reset pulse during a pending CTRL write); the
+       ``reset-skew`` check cuts accesses with a copy of the word reset that
+       reaches each APB register at its own time
 
 Review of the changes after the first full pass
 -----------------------------------------------

@@ -369,6 +369,9 @@ Target             Script                         What it judges                
 ================== ============================== ========================================== ========================================
 ``xcheck``         ``scripts/xcheck/``            no control output unknown after reset, in  ``tests/cases/xcheck_level_reset.patch``
                                                   Icarus on both levels' netlists
+``reset-skew``     ``scripts/reset_skew/``        a table write and an APB access cut by a   ``tests/cases/reset_skew_*.patch``
+                                                  word reset that reaches each register at
+                                                  its own time, on gate netlists in Icarus
 ``scan-shift``     ``scripts/scan_shift/``        a pattern through every scan chain of the  ``tests/cases/scan_shift_*.tcl``
                                                   latest placed or routed database
 ``flat-timing``    ``scripts/flat_timing.tcl``    the top with its four partitions on        ``tests/cases/flat_timing_cut_spef.sh``
@@ -429,8 +432,8 @@ with the project's own checks under keys without a colon.
 
 ``make signoff`` (``mk/signoff.mk``) builds the partition to GDS, writes its
 views, builds the top to GDS and runs the sign-off command on both levels,
-which records their figures. It then runs the four-state check, scan shift at
-both levels, flat timing, RC correlation, stage margins and utilisation at
+which records their figures. It then runs the four-state check, the reset
+skew check, scan shift at both levels, flat timing, RC correlation, stage margins and utilisation at
 both levels, the strip IR check, the strict antenna check at both levels and
 the hand-off. It runs every step even after one has failed, so that one run
 shows all misses, and fails if any step failed. It takes hours from a clean

@@ -1,5 +1,5 @@
 # The project's own checks beside sign-off
-# make xcheck | scan-shift BLOCK=edge_channel|baobab_tg | flat-timing
+# make xcheck | reset-skew | scan-shift BLOCK=edge_channel|baobab_tg | flat-timing
 
 CHECKS := build/checks
 
@@ -8,6 +8,15 @@ CHECKS := build/checks
 .PHONY: xcheck
 xcheck:
 	scripts/xcheck/xcheck.sh $(if $(XCHECK_CASE),--case $(XCHECK_CASE))
+
+# Word reset reaching each register at its own time, on gate netlists of a
+# channel with its broadcast registers and of the APB slave. RESET_SKEW_RTL
+# names another RTL tree, RESET_SKEW_CASE a patch of the RTL that the check
+# must reject.
+.PHONY: reset-skew
+reset-skew:
+	scripts/reset_skew/reset_skew.sh $(if $(RESET_SKEW_RTL),--rtl $(RESET_SKEW_RTL)) \
+	  $(if $(RESET_SKEW_CASE),--case $(RESET_SKEW_CASE))
 
 # Scan shift through every chain of the block's latest placed or routed database
 # At the top, the partitions' chains run through build/edge_channel/6_final.v.

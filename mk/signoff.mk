@@ -11,6 +11,7 @@ SIGNOFF_STEPS := \
   "sign-off edge_channel|signoff run signoff/edge_channel.toml --record" \
   "sign-off baobab_tg|signoff run signoff/baobab_tg.toml --record" \
   "four-state check|$(MAKE) xcheck" \
+  "reset skew|$(MAKE) reset-skew" \
   "scan shift, partition|$(MAKE) scan-shift BLOCK=edge_channel" \
   "scan shift, top|$(MAKE) scan-shift BLOCK=baobab_tg" \
   "flat timing|$(MAKE) flat-timing" \

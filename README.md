@@ -211,6 +211,7 @@ counts as signed off; the project writes no check of its own in its place.
 | `make final BLOCK=edge_channel` | the partition through clock tree, routing, the ECO rounds and GDS |
 | `make views` | the partition's LEF and Liberty views for the top |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make reset-skew` | a table write and an APB access cut by a word reset that reaches each register at its own time |
 | `make scan-shift BLOCK=edge_channel` | shifts a pattern through every scan chain (`BLOCK=baobab_tg` for the top's 20) |
 | `make flat-timing` | timing across the hierarchy on sign-off's netlists and extraction |
 | `make rc-correlation stage-margins utilisation BLOCK=edge_channel` | RC correlation, stage margins, utilisation and channels |
