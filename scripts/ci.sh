@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off on sources, the partition through placement,
+# Landing checks: sign-off on sources, the reset skew check, the partition through placement,
 # early sign-off at both levels and the floorplan and scan target check
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -28,6 +28,7 @@ export SIGNOFF_JOBS="${SIGNOFF_JOBS:-8}"
 
 step channel_sources signoff run signoff/edge_channel.toml -j "$SIGNOFF_JOBS" --only "$sources_checks" --out build/ci/edge_channel.sources
 step top_sources signoff run signoff/baobab_tg.toml -j "$SIGNOFF_JOBS" --only "$sources_checks" --out build/ci/baobab_tg.sources
+step reset_skew make reset-skew
 step channel_place make place BLOCK=edge_channel
 step channel_early signoff run signoff/edge_channel.toml --early build/edge_channel/3_place.odb
 step top_synth make synth BLOCK=baobab_tg

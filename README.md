@@ -206,7 +206,7 @@ counts as signed off; the project writes no check of its own in its place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of design, bench, coverage and mutants at both levels, the partition through placement with the flow's own stops, early sign-off of both levels, and the floorplan and scan target check with its own failing case |
+| `make ci` | the test command: sign-off of design, bench, coverage and mutants at both levels, the reset skew check, the partition through placement with the flow's own stops, early sign-off of both levels, and the floorplan and scan target check with its own failing case |
 | `make synth place BLOCK=edge_channel` | the partition through synthesis and placement (`BLOCK=baobab_tg` for the top) |
 | `make final BLOCK=edge_channel` | the partition through clock tree, routing, the ECO rounds and GDS |
 | `make views` | the partition's LEF and Liberty views for the top |
