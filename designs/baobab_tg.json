@@ -41,7 +41,8 @@
       "+test=repeat",
       "+test=word_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=ssc_enable"
     ]
   },
   "spec": "doc/interface.rst",

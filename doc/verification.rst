@@ -184,6 +184,17 @@ registers   Every field read back, address bits 1:0 ignored, unmapped           
             five slots either way, judged by the model alone. Last, SSC
             offsets of 1, 0 and -1 with clean tables put slot k exactly k
             units either side of a whole slot.
+ssc_enable  One CTRL write sets SSC_EN together with a change of RUN while the   SSC profile generator,
+            expander runs without SSC, on a stream of clock patterns (timing     APB registers
+            set 0, clean tables, repeat count 1) with SSC_STEP and SSC_LIMIT
+            at 0x7FFF: channel 1 starts beside channel 0, channel 1 stops,
+            and every channel stops (RUN 0 with SSC_EN 1) before a later run
+            starts. The first word sent with the new value must carry s = 0,
+            so every fine code of its output word is 0, and the next word
+            s = STEP, checked on the outputs directly as well as against the
+            model. Three rounds with start offsets 2, 5 and 1. The run fails
+            unless all nine cases were seen and at least 300 vector words
+            with SSC on were compared.
 =========== =================================================================== ========================
 
 Figures

@@ -496,12 +496,17 @@ module baobab_tg_tb;
     return formats;
   endfunction
 
-  // Style 3 mixes the others channel by channel
+  // Style 3 mixes the others channel by channel, style 4 is a clock pattern on timing set 0
   function automatic logic [191:0] make_vector(int repeat_field, logic marker, int style);
     logic [191:0] vector;
     for (int n = 0; n < 4; n++) begin
-      vector[40*n +: 32] = random_formats((style == 3) ? $urandom_range(0, 2) : style);
-      vector[40*n + 32 +: 8] = timing_sets[$urandom_range(0, 7)];
+      if (style == 4) begin
+        vector[40*n +: 32] = random_formats(1);
+        vector[40*n + 32 +: 8] = 8'd0;
+      end else begin
+        vector[40*n +: 32] = random_formats((style == 3) ? $urandom_range(0, 2) : style);
+        vector[40*n + 32 +: 8] = timing_sets[$urandom_range(0, 7)];
+      end
     end
     vector[175:160] = 16'(repeat_field);
     vector[176] = marker;
@@ -530,6 +535,7 @@ module baobab_tg_tb;
       resolve_deferred(t);
       fill_rule(t);
       count_words(t);
+      ssc_watch(observed);
     end
 
     // acceptance bookkeeping of the edge just passed
@@ -583,6 +589,67 @@ module baobab_tg_tb;
         window_words += int'(step_vector[n]);
     if (t >= idle_count_from && t <= idle_count_to && step_idle)
       idle_in_window++;
+  endtask
+
+  // First two output words after a CTRL write that sets SSC_EN, found on one channel's
+  // transitions. With clean tables, a clock pattern and a slot-aligned phase, the first
+  // carries s = 0 (every fine code 0) and the next s = STEP (slot k after the start
+  // offset has the fine code of k x STEP).
+  int ssc_stage = 0;
+  string ssc_case_name = "";
+  int ssc_anchor_channel = 0;
+  logic ssc_anchor_on_stop = 1'b0;
+  logic [3:0] ssc_channels = '0;
+  int ssc_offset = 0;
+  int ssc_step = 0;
+  logic [15:0] ssc_previous_transition = '0;
+  int ssc_anchors = 0;
+  int ssc_words = 0;
+
+  task automatic ssc_expect(edge_word_t observed [4], int word);
+    logic [15:0] edges;
+    logic [111:0] fine;
+    edges = 16'hFFFF << ssc_offset;
+    for (int j = 0; j < 16; j++)
+      fine[7*j +: 7] = (j < ssc_offset) ? 7'd0 : 7'((longint'(j - ssc_offset) * longint'(word * ssc_step)) >>> (F - 7));
+    for (int n = 0; n < 4; n++) begin
+      if (!ssc_channels[n])
+        continue;
+      checks++;
+      if ((observed[n].transition & edges) !== edges || observed[n].fine_delay !== fine)
+        fail($sformatf("%s, channel %0d, word %0d with the new CTRL (s = %0d): t=%04h f=%028h, expected edges %04h f=%028h",
+                       ssc_case_name, n, word, word * ssc_step, observed[n].transition, observed[n].fine_delay,
+                       edges, fine));
+    end
+  endtask
+
+  task automatic ssc_watch(edge_word_t observed [4]);
+    logic [15:0] transition;
+    logic found;
+    if (candidates.size() == 1 && candidates[0].domain.ssc_enable)
+      for (int n = 0; n < 4; n++)
+        ssc_words += int'(step_vector[n]);
+    case (ssc_stage)
+      1: begin
+        // a stopping channel's last output word holds only its overflow edges
+        transition = observed[ssc_anchor_channel].transition;
+        if (ssc_anchor_on_stop)
+          found = ssc_previous_transition == 16'hFFFF && transition == 16'((1 << ssc_offset) - 1);
+        else
+          found = transition != 16'h0000;
+        ssc_previous_transition = transition;
+        if (found) begin
+          ssc_expect(observed, 0);
+          ssc_stage = 2;
+        end
+      end
+      2: begin
+        ssc_expect(observed, 1);
+        ssc_anchors++;
+        ssc_stage = 0;
+      end
+      default: ;
+    endcase
   endtask
 
   // After a drain, every cycle accepts a vector
@@ -1479,6 +1546,76 @@ module baobab_tg_tb;
     settle();
   endtask
 
+  // One CTRL write sets SSC_EN with a change of RUN while the expander runs: a channel
+  // starts, a channel stops, or every channel stops and a later run starts. Each case
+  // begins from a run without SSC, so the profile starts from s = 0 and direction up.
+  task automatic ssc_case(logic [3:0] run_before, logic [3:0] run_after, int anchor_channel,
+                          logic anchor_on_stop, logic [3:0] channels, int offset, int settle_cycles);
+    int waited;
+    ssc_case_name = $sformatf("RUN %1h to %1h with SSC_EN", run_before, run_after);
+    if (run_after == 4'h0)
+      ssc_case_name = {ssc_case_name, ", then RUN 1"};
+    set_run(run_before, 1'b0, offset);
+    wait_clk(settle_cycles);
+    ssc_anchor_channel = anchor_channel;
+    ssc_anchor_on_stop = anchor_on_stop;
+    ssc_channels = channels;
+    ssc_offset = offset;
+    ssc_previous_transition = '0;
+    if (run_after == 4'h0) begin
+      // the profile must not move while the expander stands
+      set_run(4'h0, 1'b1, offset);
+      wait_clk(settle_cycles);
+      ssc_stage = 1;
+      set_run(4'h1, 1'b1, offset);
+    end else begin
+      ssc_stage = 1;
+      set_run(run_after, 1'b1, offset);
+    end
+    waited = 0;
+    while (ssc_stage != 0 && waited < 100) begin
+      wait_clk(1);
+      waited++;
+    end
+    checks++;
+    if (ssc_stage != 0) begin
+      fail($sformatf("no output word of the SSC write seen (RUN %1h to %1h)", run_before, run_after));
+      ssc_stage = 0;
+    end
+    wait_clk(30);
+    set_run(4'h0, 1'b0, offset);
+    wait_clk(20);
+  endtask
+
+  task automatic test_ssc_enable();
+    int offsets [3] = '{2, 5, 1};
+    apb_write(ADDR_CTRL, 32'h0);
+    for (int n = 0; n < 2; n++) begin
+      table_write(n, 1'b0, 8'd0, 64'd0);
+      table_write(n, 1'b1, 8'd0, 64'd0);
+    end
+    apb_write(ADDR_SSC_STEP, 32'h7FFF);
+    apb_write(ADDR_SSC_LIMIT, 32'h7FFF);
+    ssc_step = 32'h7FFF;
+    source(-1, 0, 0, 100, 4);
+    wait_clk(20);
+    // the pclk phase against clk differs from round to round
+    for (int round = 0; round < 3; round++) begin
+      ssc_case(4'h1, 4'h3, 1, 1'b0, 4'h3, offsets[round], 30 + 3 * round);
+      ssc_case(4'h3, 4'h1, 1, 1'b1, 4'h1, offsets[round], 31 + 3 * round);
+      ssc_case(4'h1, 4'h0, 0, 1'b0, 4'h1, offsets[round], 32 + 3 * round);
+    end
+    source(0);
+    set_run(4'h1, 1'b0, 0);
+    stop_all();
+    settle();
+    $display("SSC write cases %0d, vector words with SSC %0d", ssc_anchors, ssc_words);
+    checks++;
+    if (ssc_anchors != 9 || ssc_words < 300)
+      fail($sformatf("SSC write cases %0d of 9, %0d vector words with SSC of at least 300", ssc_anchors,
+                     ssc_words));
+  endtask
+
   // Repeat fields 0 and 0xFFFF
   task automatic test_repeat();
     source(20, 0, 0, 100, 0);
@@ -1528,6 +1665,7 @@ module baobab_tg_tb;
       "word_reset": test_word_reset();
       "apb_reset": test_apb_reset();
       "registers": test_registers();
+      "ssc_enable": test_ssc_enable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("checks %0d (status %0d, level %0d)", checks, status_checks, level_checks);
