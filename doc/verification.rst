@@ -81,7 +81,10 @@ reset       ``rst_n`` in mid-traffic, asserted 0.1 ns and 1.7 ns before a clk   
             edge and while a stopped channel still drains. Outputs are 0 in
             reset. Words offered during the two retiming edges are ignored,
             the word in the first cycle after them is taken, and the runs
-            after the reset use the tables written before it.
+            after the reset use the tables written before it. Last, table
+            writes at each of the first four edges after a release, each to
+            its own timing set: words on those timing sets show that only
+            the fourth was written.
 =========== =================================================================== ========================
 
 Every run also carries random runs, so that each one checks the arithmetic on
@@ -158,9 +161,11 @@ word_reset  ``rst_n`` alone in mid-traffic: ``vec_ready`` 0 in reset, outputs   
             tables are used without being written again. A second reset 0.1
             ns before a clk edge. Then 14 reset pulses at different points of
             a pending CTRL.RUN write: the access ends with PSLVERR unless its
-            response was out before the reset, and the channels never start
-            (vectors are offered after each pulse). Last, a reset just after
-            a stop, while the channels' pipelines still hold words.
+            response was registered by the pclk edge at which the APB side's
+            copy of the word reset asserts, that error is registered one
+            pclk cycle after that edge at the latest, and the channels never
+            start (vectors are offered after each pulse). Last, a reset just
+            after a stop, while the channels' pipelines still hold words.
 apb_reset   ``presetn`` alone while the channels run: the channels go on,       L3, L4, Resets
             ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0 in reset,
             an access started in reset and one with its setup at the first
@@ -238,7 +243,12 @@ room:
 
 * The partition's reset ends two ``clk`` edges after its ``rst_n`` rises,
   because the plan retimes it through two flops. Words registered at those
-  two edges are ignored.
+  two edges are ignored, and table writes at those and the next edge.
+* A response that the APB side registers at the ``pclk`` edge at which its
+  copy of the word reset asserts was decided before that edge, so it may
+  end OKAY. A later response must be PSLVERR. The copy asserts at the first
+  ``pclk`` edge after ``rst_n`` falls, and the bench also allows the second
+  when ``rst_n`` falls within 1 ns of the first.
 * ``status_collision`` pulses in the cycle in which its output word is on
   ``edge_*``.
 * ``ctrl_start_offset`` is taken with the first word of a run. The partition

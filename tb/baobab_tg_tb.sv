@@ -121,6 +121,20 @@ module baobab_tg_tb;
   always @(negedge rst_n)
     word_reset_seen = 1'b1;
 
+  // Latest pclk edge at which the APB side's copy of the word reset asserts: the first
+  // after rst_n falls, or the second when rst_n falls just before the first. We take
+  // "just before" as within 1 ns, well over a flop's setup time.
+  realtime copy_assert_time = 0;
+
+  always @(negedge rst_n) begin
+    realtime fall_time;
+    fall_time = $realtime;
+    @(posedge pclk);
+    if ($realtime - fall_time < 1.0)
+      @(posedge pclk);
+    copy_assert_time = $realtime;
+  end
+
   always @(posedge clk) begin
     accepted_now = 1'b0;
     if (vec_valid && ready_sampled && rst_n && !word_reset_seen) begin
@@ -1183,12 +1197,18 @@ module baobab_tg_tb;
           rst_n = 1'b1;
         end
       join
-      // a response registered after the reset asserted must be an error
+      // A response registered at a pclk edge after the copy of the word reset asserted
+      // must be an error, and an error is registered one pclk cycle after that edge at
+      // the latest. One registered at that edge was decided before it and may be OKAY.
+      wait (copy_assert_time > word_reset_time);
       checks++;
-      if (!completed || (response_time > word_reset_time && error !== 1'b1))
+      if (!completed || (response_time > copy_assert_time + 0.1 && error !== 1'b1))
         fail($sformatf("CTRL write cut by rst_n at %0d: completed %b PSLVERR %b", offset, completed, error));
       if (completed && error && end_edge > reset_edge + 10)
         fail($sformatf("PSLVERR came %0d clk cycles after rst_n", end_edge - reset_edge));
+      if (completed && error && response_time > copy_assert_time + 2.0 * pclk_half_ns + 0.1)
+        fail($sformatf("PSLVERR registered %0.3f ns after the copy of the word reset asserted",
+                       response_time - copy_assert_time));
       // vectors for a run that must not start
       source(6, 0, 0, 100, 0);
       wait_clk(80);

@@ -215,7 +215,8 @@ module edge_channel_tb;
       word = zero_word;
       collision = 1'b0;
     end else begin
-      if (table_write) begin
+      // a table write is ignored for one edge longer than a word
+      if (table_write && i >= release_edge + 3) begin
         must_busy = 1'b0;
         must_idle = 1'b1;
         for (int j = i - 14; j < i; j++)
@@ -672,6 +673,36 @@ module edge_channel_tb;
     idle(20);
   endtask
 
+  // Table writes at the first four edges after a reset, each to its own timing set with
+  // its own deskew: only the fourth may reach the table, which words on those timing sets
+  // show.
+  task automatic reset_table_writes();
+    reset_before_edge(1.3);
+    repeat (3) tick();
+    release_reset();
+    for (int e = 0; e < 4; e++) begin
+      table_select = 1'b1;
+      table_index = 8'(200 + e);
+      table_data = {32'd0, 16'(820 + 37 * e), 16'(1434 + 41 * e)};
+      table_write = 1'b1;
+      tick();
+    end
+    table_write = 1'b0;
+    idle(4);
+    ctrl_run = 1'b1;
+    ctrl_start_offset = 5'd2;
+    ssc_offset = 16'd0;
+    for (int w = 0; w < 16; w++) begin
+      word_valid = 1'b1;
+      word_format = random_formats(1);
+      word_timing_set = 8'(200 + w % 4);
+      tick();
+    end
+    word_valid = 1'b0;
+    ctrl_run = 1'b0;
+    idle(20);
+  endtask
+
   // Stop in mid-pattern, then a new run with another start offset
   task automatic stop_and_restart();
     ctrl_run = 1'b1;
@@ -755,6 +786,7 @@ module edge_channel_tb;
         reset_in_traffic(0.1, 2);
         reset_while_draining();
         random_runs(1000);
+        reset_table_writes();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
