@@ -221,19 +221,23 @@ Mutants
 -------
 
 ``signoff run signoff/edge_channel.toml --only mutants`` passes with the
-partition bench. Its survivors are an SRAM read enable held during writes,
-two flops left without reset that a reset of two retiming edges flushes
-anyway, and the datapath clock gate held on.
+partition bench, with 29 of 30 mutants over all modules and 18 of 20 in
+control logic caught. Its survivors are the SRAM read enable held during
+writes (two mutants) and the datapath clock gate held on. No output uses the
+read data of a write cycle, and the gate only saves power.
 
 ``signoff run signoff/baobab_tg.toml --only mutants`` passes as well, with 27
-of 30 mutants over all modules caught. The survivors are ``apb_prdata``
-without reset (the interface document sets no value for it outside an
-access), two crossbar mutants of the collision selection that the top's
-traffic doesn't reach, and three control mutants: a pipeline valid flop
-without reset, a channel's run register stuck at 0 (the expander always sends
-words to a running channel, so the pipeline is never empty while it runs),
-and a register access repeated while its acknowledge is up, which shows only
-if a flag is set within those few cycles.
+of 30 mutants over all modules and 17 of 20 in control logic caught. The
+survivors are ``apb_prdata`` without reset (the interface document sets no
+value for it outside an access), two crossbar mutants of the collision
+selection that the top's traffic doesn't reach, and three control mutants: a
+pipeline valid flop without reset, a channel's run register stuck at 0 (the
+expander always sends words to a running channel, so the pipeline is never
+empty while it runs), and a partition's table-write accept stuck open except
+for its word term. The top can't show the last one, because it raises
+``table_write`` only for a write that it has accepted, so the partition can
+only write the entry that it last wrote again. The partition bench catches that
+mutant in its ``stop`` and ``reset`` runs.
 
 Readings of the specification
 -----------------------------
@@ -277,3 +281,5 @@ Misses and weaknesses
 * Reads of STATUS and FIFO_LEVEL are checked against a window of model
   values, so an error of one or two cycles in when a flag is set is not
   seen.
+* A CTRL write that clears SSC_EN while the expander runs is not tested.
+  Every run clears it together with RUN, or while the expander is stopped.
