@@ -81,7 +81,10 @@ reset       ``rst_n`` in mid-traffic, asserted 0.1 ns and 1.7 ns before a clk   
             edge and while a stopped channel still drains. Outputs are 0 in
             reset. Words offered during the two retiming edges are ignored,
             the word in the first cycle after them is taken, and the runs
-            after the reset use the tables written before it.
+            after the reset use the tables written before it. Last, table
+            writes at each of the first four edges after a release, each to
+            its own timing set: words on those timing sets show that only
+            the fourth was written.
 =========== =================================================================== ========================
 
 Every run also carries random runs, so that each one checks the arithmetic on
@@ -158,9 +161,11 @@ word_reset  ``rst_n`` alone in mid-traffic: ``vec_ready`` 0 in reset, outputs   
             tables are used without being written again. A second reset 0.1
             ns before a clk edge. Then 14 reset pulses at different points of
             a pending CTRL.RUN write: the access ends with PSLVERR unless its
-            response was out before the reset, and the channels never start
-            (vectors are offered after each pulse). Last, a reset just after
-            a stop, while the channels' pipelines still hold words.
+            response was registered by the pclk edge at which the APB side's
+            copy of the word reset asserts, that error is registered one
+            pclk cycle after that edge at the latest, and the channels never
+            start (vectors are offered after each pulse). Last, a reset just
+            after a stop, while the channels' pipelines still hold words.
 apb_reset   ``presetn`` alone while the channels run: the channels go on,       L3, L4, Resets
             ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0 in reset,
             an access started in reset and one with its setup at the first
@@ -184,6 +189,17 @@ registers   Every field read back, address bits 1:0 ignored, unmapped           
             five slots either way, judged by the model alone. Last, SSC
             offsets of 1, 0 and -1 with clean tables put slot k exactly k
             units either side of a whole slot.
+ssc_enable  One CTRL write sets SSC_EN together with a change of RUN while the   SSC profile generator,
+            expander runs without SSC, on a stream of clock patterns (timing     APB registers
+            set 0, clean tables, repeat count 1) with SSC_STEP and SSC_LIMIT
+            at 0x7FFF: channel 1 starts beside channel 0, channel 1 stops,
+            and every channel stops (RUN 0 with SSC_EN 1) before a later run
+            starts. The first word sent with the new value must carry s = 0,
+            so every fine code of its output word is 0, and the next word
+            s = STEP, checked on the outputs directly as well as against the
+            model. Three rounds with start offsets 2, 5 and 1. The run fails
+            unless all nine cases were seen and at least 300 vector words
+            with SSC on were compared.
 =========== =================================================================== ========================
 
 Figures
@@ -205,19 +221,23 @@ Mutants
 -------
 
 ``signoff run signoff/edge_channel.toml --only mutants`` passes with the
-partition bench. Its survivors are an SRAM read enable held during writes,
-two flops left without reset that a reset of two retiming edges flushes
-anyway, and the datapath clock gate held on.
+partition bench, with 29 of 30 mutants over all modules and 18 of 20 in
+control logic caught. Its survivors are the SRAM read enable held during
+writes (two mutants) and the datapath clock gate held on. No output uses the
+read data of a write cycle, and the gate only saves power.
 
 ``signoff run signoff/baobab_tg.toml --only mutants`` passes as well, with 27
-of 30 mutants over all modules caught. The survivors are ``apb_prdata``
-without reset (the interface document sets no value for it outside an
-access), two crossbar mutants of the collision selection that the top's
-traffic doesn't reach, and three control mutants: a pipeline valid flop
-without reset, a channel's run register stuck at 0 (the expander always sends
-words to a running channel, so the pipeline is never empty while it runs),
-and a register access repeated while its acknowledge is up, which shows only
-if a flag is set within those few cycles.
+of 30 mutants over all modules and 17 of 20 in control logic caught. The
+survivors are ``apb_prdata`` without reset (the interface document sets no
+value for it outside an access), two crossbar mutants of the collision
+selection that the top's traffic doesn't reach, and three control mutants: a
+pipeline valid flop without reset, a channel's run register stuck at 0 (the
+expander always sends words to a running channel, so the pipeline is never
+empty while it runs), and a partition's table-write accept stuck open except
+for its word term. The top can't show the last one, because it raises
+``table_write`` only for a write that it has accepted, so the partition can
+only write the entry that it last wrote again. The partition bench catches that
+mutant in its ``stop`` and ``reset`` runs.
 
 Readings of the specification
 -----------------------------
@@ -227,7 +247,12 @@ room:
 
 * The partition's reset ends two ``clk`` edges after its ``rst_n`` rises,
   because the plan retimes it through two flops. Words registered at those
-  two edges are ignored.
+  two edges are ignored, and table writes at those and the next edge.
+* A response that the APB side registers at the ``pclk`` edge at which its
+  copy of the word reset asserts was decided before that edge, so it may
+  end OKAY. A later response must be PSLVERR. The copy asserts at the first
+  ``pclk`` edge after ``rst_n`` falls, and the bench also allows the second
+  when ``rst_n`` falls within 1 ns of the first.
 * ``status_collision`` pulses in the cycle in which its output word is on
   ``edge_*``.
 * ``ctrl_start_offset`` is taken with the first word of a run. The partition
@@ -256,3 +281,5 @@ Misses and weaknesses
 * Reads of STATUS and FIFO_LEVEL are checked against a window of model
   values, so an error of one or two cycles in when a flag is set is not
   seen.
+* A CTRL write that clears SSC_EN while the expander runs is not tested.
+  Every run clears it together with RUN, or while the expander is stopped.
