@@ -219,7 +219,8 @@ released through a two-flop synchronizer in its own domain. While
   never takes effect later.
 * An access whose setup phase is at the first ``pclk`` edge after ``rst_n``
   rises ends with PSLVERR. An access whose response was registered on the
-  APB side before the copy asserted ends as that response says.
+  APB side no later than the ``pclk`` edge at which the copy asserts ends as
+  that response says.
 
 ``presetn`` alone (APB domain):
 
