@@ -197,9 +197,22 @@ ssc_enable  One CTRL write sets SSC_EN together with a change of RUN while the  
             starts. The first word sent with the new value must carry s = 0,
             so every fine code of its output word is 0, and the next word
             s = STEP, checked on the outputs directly as well as against the
-            model. Three rounds with start offsets 2, 5 and 1. The run fails
-            unless all nine cases were seen and at least 300 vector words
-            with SSC on were compared.
+            model. Then one CTRL write clears SSC_EN while the expander runs
+            with SSC on (SSC_LIMIT 0x4000, so every offset after a run's
+            first word is at least 0x3FFF from 0), with RUN kept at 3, with
+            channel 1 starting, and with channel 1 stopping. The first word
+            with the new value must carry s = 0: the edges of that word on
+            every running channel share one fine code, and the next 12 words
+            carry that code in every slot. The code is 0 on a starting
+            channel, while a channel that runs through the write keeps the
+            phase fraction that SSC gave it. With RUN kept, no output marks
+            the edge at which the write lands, so that word is found by its
+            fine codes and must fall within the cycles at which the write can
+            land. A fourth case clears SSC_EN together with RUN = 0, and the
+            next run with SSC_EN set must carry s = 0 and then +0x4000. Three
+            rounds of each with start offsets 2, 5 and 1. The run fails
+            unless all 21 cases were seen and at least 300 vector words with
+            SSC on were compared.
 =========== =================================================================== ========================
 
 Figures
@@ -215,7 +228,7 @@ top ``word_rate``             1.0      at least 1 ``baobab_tg`` workload
 ============================= ======== ========== ==========================
 
 All partition runs together take under 0.2 s of simulation, and all top runs
-about 3 s, most of it the 65,536-word vector of ``repeat``.
+about 1.7 s, most of it the 65,536-word vector of ``repeat``.
 
 Mutants
 -------
@@ -281,5 +294,8 @@ Misses and weaknesses
 * Reads of STATUS and FIFO_LEVEL are checked against a window of model
   values, so an error of one or two cycles in when a flag is set is not
   seen.
-* A CTRL write that clears SSC_EN while the expander runs is not tested.
-  Every run clears it together with RUN, or while the expander is stopped.
+* A CTRL write that clears SSC_EN and leaves RUN as it is can't show the
+  edge at which it lands, because no output marks that edge. A design whose
+  first word after such a write still carried the old offset would look the
+  same as one in which the write landed a cycle later, so only the cases in
+  which RUN changes with SSC_EN catch that fault.

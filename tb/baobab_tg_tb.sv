@@ -15,6 +15,7 @@ module baobab_tg_tb;
   string test_name = "workload";
   logic verbose = 1'b0;
   int unsigned seed = 1;
+  int errors_shown = 40;
 
   // Ports
   logic clk = 1'b0;
@@ -99,7 +100,7 @@ module baobab_tg_tb;
 
   task automatic fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors <= errors_shown)
       $display("ERROR %0t clk %0d: %s", $time, edge_count, message);
   endtask
 
@@ -550,6 +551,7 @@ module baobab_tg_tb;
       fill_rule(t);
       count_words(t);
       ssc_watch(observed);
+      clear_watch(observed, t);
     end
 
     // acceptance bookkeeping of the edge just passed
@@ -607,15 +609,15 @@ module baobab_tg_tb;
 
   // First two output words after a CTRL write that sets SSC_EN, found on one channel's
   // transitions. With clean tables, a clock pattern and a slot-aligned phase, the first
-  // carries s = 0 (every fine code 0) and the next s = STEP (slot k after the start
-  // offset has the fine code of k x STEP).
+  // carries s = 0 (every fine code 0) and the next the profile's first step up (slot k
+  // after the start offset has the fine code of k times that offset).
   int ssc_stage = 0;
   string ssc_case_name = "";
   int ssc_anchor_channel = 0;
   logic ssc_anchor_on_stop = 1'b0;
   logic [3:0] ssc_channels = '0;
   int ssc_offset = 0;
-  int ssc_step = 0;
+  int ssc_second_offset = 0;
   logic [15:0] ssc_previous_transition = '0;
   int ssc_anchors = 0;
   int ssc_words = 0;
@@ -625,14 +627,14 @@ module baobab_tg_tb;
     logic [111:0] fine;
     edges = 16'hFFFF << ssc_offset;
     for (int j = 0; j < 16; j++)
-      fine[7*j +: 7] = (j < ssc_offset) ? 7'd0 : 7'((longint'(j - ssc_offset) * longint'(word * ssc_step)) >>> (F - 7));
+      fine[7*j +: 7] = (j < ssc_offset) ? 7'd0 : 7'((longint'(j - ssc_offset) * longint'(word * ssc_second_offset)) >>> (F - 7));
     for (int n = 0; n < 4; n++) begin
       if (!ssc_channels[n])
         continue;
       checks++;
       if ((observed[n].transition & edges) !== edges || observed[n].fine_delay !== fine)
         fail($sformatf("%s, channel %0d, word %0d with the new CTRL (s = %0d): t=%04h f=%028h, expected edges %04h f=%028h",
-                       ssc_case_name, n, word, word * ssc_step, observed[n].transition, observed[n].fine_delay,
+                       ssc_case_name, n, word, word * ssc_second_offset, observed[n].transition, observed[n].fine_delay,
                        edges, fine));
     end
   endtask
@@ -661,6 +663,111 @@ module baobab_tg_tb;
         ssc_expect(observed, 1);
         ssc_anchors++;
         ssc_stage = 0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Output words after a CTRL write that clears SSC_EN while the expander runs with SSC on.
+  // The first word with the new value carries s = 0, so on every running channel the
+  // edges of that word (output slots from the start offset on) share one fine code, and
+  // from the next word on every slot has that code. A channel that runs through the write
+  // keeps the phase fraction that SSC gave it, so its code need not be 0; a channel that
+  // starts with the write has code 0.
+  localparam int CLEAR_WORDS = 12;
+
+  typedef enum int {CLEAR_RUN_KEPT, CLEAR_CHANNEL_STARTS, CLEAR_CHANNEL_STOPS} clear_kind_t;
+
+  int clear_stage = 0;
+  string clear_case_name = "";
+  clear_kind_t clear_kind = CLEAR_RUN_KEPT;
+  logic [3:0] clear_channels = '0;
+  logic [3:0] clear_starting = '0;
+  int clear_offset = 0;
+  logic [15:0] clear_previous_transition = '0;
+  int clear_first_cycle = 0;
+  int clear_words = 0;
+  logic [6:0] clear_code [4];
+  int clear_cases = 0;
+
+  function automatic logic [6:0] fine_code(logic [111:0] fine, int slot);
+    return fine[7*slot +: 7];
+  endfunction
+
+  // Every slot from the start offset on has an edge, and all of them one fine code
+  function automatic logic flat_from_offset(edge_word_t word, int offset);
+    logic [15:0] edges;
+    edges = 16'hFFFF << offset;
+    if ((word.transition & edges) !== edges)
+      return 1'b0;
+    for (int j = offset + 1; j < 16; j++)
+      if (fine_code(word.fine_delay, j) !== fine_code(word.fine_delay, offset))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic clear_first_word(edge_word_t observed [4], int t);
+    logic [15:0] edges;
+    edges = 16'hFFFF << clear_offset;
+    clear_first_cycle = t;
+    for (int n = 0; n < 4; n++) begin
+      if (!clear_channels[n])
+        continue;
+      checks++;
+      if (clear_starting[n]) begin
+        clear_code[n] = 7'd0;
+        if (observed[n].transition !== edges || observed[n].fine_delay !== '0)
+          fail($sformatf("%s, channel %0d, first word with SSC_EN clear: t=%04h f=%028h, expected edges %04h with fine code 0",
+                         clear_case_name, n, observed[n].transition, observed[n].fine_delay, edges));
+      end else begin
+        clear_code[n] = fine_code(observed[n].fine_delay, clear_offset);
+        if (verbose)
+          $display("%s, channel %0d: fine code %0d after the clear", clear_case_name, n, clear_code[n]);
+        if (!flat_from_offset(observed[n], clear_offset))
+          fail($sformatf("%s, channel %0d, first word with SSC_EN clear: t=%04h f=%028h, expected edges %04h with one fine code (s = 0)",
+                         clear_case_name, n, observed[n].transition, observed[n].fine_delay, edges));
+      end
+    end
+  endtask
+
+  task automatic clear_watch(edge_word_t observed [4], int t);
+    logic [15:0] transition;
+    logic [15:0] upper;
+    logic found;
+    logic [111:0] expected_fine;
+    upper = 16'hFFFF << clear_offset;
+    case (clear_stage)
+      1: begin
+        transition = observed[1].transition;
+        case (clear_kind)
+          CLEAR_CHANNEL_STARTS: found = transition != 16'h0000;
+          CLEAR_CHANNEL_STOPS: found = (clear_previous_transition & upper) != 16'h0000 && (transition & upper) == 16'h0000;
+          default: found = flat_from_offset(observed[0], clear_offset);
+        endcase
+        clear_previous_transition = transition;
+        if (found) begin
+          clear_first_word(observed, t);
+          clear_words = 0;
+          clear_stage = 2;
+        end
+      end
+      2: begin
+        for (int n = 0; n < 4; n++) begin
+          if (!clear_channels[n])
+            continue;
+          for (int j = 0; j < 16; j++)
+            expected_fine[7*j +: 7] = clear_code[n];
+          checks++;
+          if (observed[n].transition !== 16'hFFFF || observed[n].fine_delay !== expected_fine)
+            fail($sformatf("%s, channel %0d, word %0d after SSC_EN clear: t=%04h f=%028h, expected every slot an edge with fine code %0d",
+                           clear_case_name, n, clear_words + 1, observed[n].transition, observed[n].fine_delay,
+                           clear_code[n]));
+        end
+        clear_words++;
+        if (clear_words == CLEAR_WORDS) begin
+          clear_cases++;
+          clear_stage = 0;
+        end
       end
       default: ;
     endcase
@@ -1569,13 +1676,17 @@ module baobab_tg_tb;
   // One CTRL write sets SSC_EN with a change of RUN while the expander runs: a channel
   // starts, a channel stops, or every channel stops and a later run starts. Each case
   // begins from a run without SSC, so the profile starts from s = 0 and direction up.
+  // With ssc_before set, the run before has SSC on and the stop clears SSC_EN in the
+  // middle of the profile, so the later run checks that the clear reset the profile.
   task automatic ssc_case(logic [3:0] run_before, logic [3:0] run_after, int anchor_channel,
-                          logic anchor_on_stop, logic [3:0] channels, int offset, int settle_cycles);
+                          logic anchor_on_stop, logic [3:0] channels, int offset, int settle_cycles,
+                          logic ssc_before = 1'b0);
     int waited;
-    ssc_case_name = $sformatf("RUN %1h to %1h with SSC_EN", run_before, run_after);
+    ssc_case_name = $sformatf("RUN %1h to %1h with SSC_EN %s", run_before, run_after,
+                              ssc_before ? string'("cleared") : string'("set"));
     if (run_after == 4'h0)
-      ssc_case_name = {ssc_case_name, ", then RUN 1"};
-    set_run(run_before, 1'b0, offset);
+      ssc_case_name = {ssc_case_name, ", then RUN 1 with SSC_EN"};
+    set_run(run_before, ssc_before, offset);
     wait_clk(settle_cycles);
     ssc_anchor_channel = anchor_channel;
     ssc_anchor_on_stop = anchor_on_stop;
@@ -1583,8 +1694,8 @@ module baobab_tg_tb;
     ssc_offset = offset;
     ssc_previous_transition = '0;
     if (run_after == 4'h0) begin
-      // the profile must not move while the expander stands
-      set_run(4'h0, 1'b1, offset);
+      // SSC_EN changes with the stop; the profile must not move while the expander stands
+      set_run(4'h0, !ssc_before, offset);
       wait_clk(settle_cycles);
       ssc_stage = 1;
       set_run(4'h1, 1'b1, offset);
@@ -1607,6 +1718,66 @@ module baobab_tg_tb;
     wait_clk(20);
   endtask
 
+  // One CTRL write clears SSC_EN while the expander runs with SSC on: RUN stays, channel 1
+  // starts or channel 1 stops. With RUN unchanged no output shows the edge at which the
+  // write lands, so the first word with s = 0 is found by its fine codes and must come
+  // within the cycles at which the write can land.
+  task automatic ssc_clear_case(clear_kind_t kind, int offset, int settle_cycles);
+    logic [3:0] run_before;
+    logic [3:0] run_after;
+    logic [31:0] read_data;
+    logic error;
+    logic completed;
+    int start_edge;
+    int end_edge;
+    int waited;
+    case (kind)
+      CLEAR_CHANNEL_STARTS: begin
+        run_before = 4'h1;
+        run_after = 4'h3;
+      end
+      CLEAR_CHANNEL_STOPS: begin
+        run_before = 4'h3;
+        run_after = 4'h1;
+      end
+      default: begin
+        run_before = 4'h3;
+        run_after = 4'h3;
+      end
+    endcase
+    clear_case_name = $sformatf("RUN %1h to %1h with SSC_EN cleared", run_before, run_after);
+    set_run(run_before, 1'b1, offset);
+    wait_clk(settle_cycles);
+
+    clear_kind = kind;
+    clear_offset = offset;
+    clear_channels = run_after;
+    clear_starting = run_after & ~run_before;
+    clear_previous_transition = '0;
+    clear_stage = 1;
+    apb_access(1'b1, ADDR_CTRL, {11'd0, 5'(offset), 7'd0, 1'b0, 4'd0, run_after}, read_data, error,
+               completed, start_edge, end_edge);
+    checks++;
+    if (!completed || error)
+      fail($sformatf("%s: CTRL write completed %b PSLVERR %b", clear_case_name, completed, error));
+    waited = 0;
+    while (clear_stage != 0 && waited < 100) begin
+      wait_clk(1);
+      waited++;
+    end
+
+    checks++;
+    if (clear_stage != 0) begin
+      fail($sformatf("%s: no output words with s = 0 seen", clear_case_name));
+      clear_stage = 0;
+    end else if (clear_first_cycle < start_edge || clear_first_cycle > end_edge + 3) begin
+      fail($sformatf("%s: first word with s = 0 at expander cycle %0d, the write lands from %0d to %0d",
+                     clear_case_name, clear_first_cycle, start_edge, end_edge + 3));
+    end
+    set_run(4'h0, 1'b0, offset);
+    wait_clk(20);
+  endtask
+
   task automatic test_ssc_enable();
     int offsets [3] = '{2, 5, 1};
     apb_write(ADDR_CTRL, 32'h0);
@@ -1616,7 +1787,7 @@ module baobab_tg_tb;
     end
     apb_write(ADDR_SSC_STEP, 32'h7FFF);
     apb_write(ADDR_SSC_LIMIT, 32'h7FFF);
-    ssc_step = 32'h7FFF;
+    ssc_second_offset = 32'h7FFF;
     source(-1, 0, 0, 100, 4);
     wait_clk(20);
     // the pclk phase against clk differs from round to round
@@ -1625,15 +1796,29 @@ module baobab_tg_tb;
       ssc_case(4'h3, 4'h1, 1, 1'b1, 4'h1, offsets[round], 31 + 3 * round);
       ssc_case(4'h1, 4'h0, 0, 1'b0, 4'h1, offsets[round], 32 + 3 * round);
     end
+
+    // SSC_EN cleared while the expander runs with SSC on. A step of 0x7FFF against a limit
+    // of 0x4000 keeps every offset after a run's first word at least 0x3FFF from 0, so a
+    // word that wrongly carries one spreads the fine codes across its slots.
+    apb_write(ADDR_SSC_LIMIT, 32'h4000);
+    ssc_second_offset = 32'h4000;
+    for (int round = 0; round < 3; round++) begin
+      ssc_clear_case(CLEAR_RUN_KEPT, offsets[round], 30 + 5 * round);
+      ssc_clear_case(CLEAR_CHANNEL_STARTS, offsets[round], 31 + 5 * round);
+      ssc_clear_case(CLEAR_CHANNEL_STOPS, offsets[round], 32 + 5 * round);
+      ssc_case(4'h1, 4'h0, 0, 1'b0, 4'h1, offsets[round], 33 + 5 * round, 1'b1);
+    end
+
     source(0);
     set_run(4'h1, 1'b0, 0);
     stop_all();
     settle();
-    $display("SSC write cases %0d, vector words with SSC %0d", ssc_anchors, ssc_words);
+    $display("SSC set cases %0d, SSC clear cases %0d, vector words with SSC %0d", ssc_anchors, clear_cases,
+             ssc_words);
     checks++;
-    if (ssc_anchors != 9 || ssc_words < 300)
-      fail($sformatf("SSC write cases %0d of 9, %0d vector words with SSC of at least 300", ssc_anchors,
-                     ssc_words));
+    if (ssc_anchors != 12 || clear_cases != 9 || ssc_words < 300)
+      fail($sformatf("SSC set cases %0d of 12, clear cases %0d of 9, %0d vector words with SSC of at least 300",
+                     ssc_anchors, clear_cases, ssc_words));
   endtask
 
   // Repeat fields 0 and 0xFFFF
@@ -1671,6 +1856,7 @@ module baobab_tg_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     start_up();
