@@ -164,8 +164,14 @@ word_reset  ``rst_n`` alone in mid-traffic: ``vec_ready`` 0 in reset, outputs   
             response was registered by the pclk edge at which the APB side's
             copy of the word reset asserts, that error is registered one
             pclk cycle after that edge at the latest, and the channels never
-            start (vectors are offered after each pulse). Last, a reset just
+            start (vectors are offered after each pulse). Then a reset just
             after a stop, while the channels' pipelines still hold words.
+            Last, three resets around the release of the APB side's copy,
+            each with an IRQ_ENABLE write read back: with its setup phase at
+            the last pclk edge before ``rst_n`` rises, or at the second edge
+            after it, the write must end with PSLVERR after one wait state
+            and leave the register at 0. With its setup phase at the third
+            edge it must complete and land.
 apb_reset   ``presetn`` alone while the channels run: the channels go on,       L3, L4, Resets
             ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0 in reset,
             an access started in reset and one with its setup at the first
@@ -266,6 +272,12 @@ room:
   end OKAY. A later response must be PSLVERR. The copy asserts at the first
   ``pclk`` edge after ``rst_n`` falls, and the bench also allows the second
   when ``rst_n`` falls within 1 ns of the first.
+* The copy is asserted until the third ``pclk`` edge after ``rst_n`` rises.
+  An access whose setup phase is at the second edge has its access phase
+  between the second and third edges, while the copy is still asserted, so
+  it ends with PSLVERR after one wait state. One whose setup phase is at the
+  third edge begins its access phase after the release and completes
+  normally.
 * ``status_collision`` pulses in the cycle in which its output word is on
   ``edge_*``.
 * ``ctrl_start_offset`` is taken with the first word of a run. The partition

@@ -1346,7 +1346,53 @@ module baobab_tg_tb;
     set_run(4'hF, 1'b1);
     wait_clk(60);
     stop_all();
+    release_edges();
     settle();
+  endtask
+
+  // Writes around the release of the APB side's copy of the word reset, three pclk edges
+  // after rst_n rises (edge 0 is the last one before the rise). With the setup phase at
+  // edge 0 or 2 the access phase overlaps the asserted copy, so the write ends with
+  // PSLVERR after one wait state and has no effect. With the setup phase at edge 3 the
+  // copy is released before the access phase begins, so the write completes and lands.
+  task automatic release_edges();
+    int setup_edges [3] = '{0, 2, 3};
+    logic [31:0] value;
+    logic error;
+    logic completed;
+    int start_edge;
+    int end_edge;
+    logic refused;
+    foreach (setup_edges[i]) begin
+      wait_pclk(2);
+      #3.3;
+      rst_n = 1'b0;
+      model_word_reset();
+      for (int a = 0; a < 12'h030; a++)
+        mirror[a] = '0;
+      wait_pclk(3);
+      @(posedge pclk);
+      #1;
+      fork
+        begin
+          @(posedge pclk);
+          #2;
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (setup_edges[i]) @(posedge pclk);
+          apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h0000_0005, value, error, completed, start_edge, end_edge);
+        end
+      join
+
+      refused = setup_edges[i] < 3;
+      checks++;
+      if (!completed || error !== refused || (refused && access_cycles != 2))
+        fail($sformatf("write with its setup phase at pclk edge %0d of the release: completed %b PSLVERR %b in %0d cycles, expected PSLVERR %b%s",
+                       setup_edges[i], completed, error, access_cycles, refused,
+                       refused ? string'(" after one wait state") : string'("")));
+      apb_read(ADDR_IRQ_ENABLE);
+    end
   endtask
 
   // presetn alone in mid-traffic, and cut writes
