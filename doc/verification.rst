@@ -164,8 +164,14 @@ word_reset  ``rst_n`` alone in mid-traffic: ``vec_ready`` 0 in reset, outputs   
             response was registered by the pclk edge at which the APB side's
             copy of the word reset asserts, that error is registered one
             pclk cycle after that edge at the latest, and the channels never
-            start (vectors are offered after each pulse). Last, a reset just
+            start (vectors are offered after each pulse). Then a reset just
             after a stop, while the channels' pipelines still hold words.
+            Last, three resets around the release of the APB side's copy,
+            each with an IRQ_ENABLE write read back: with its setup phase at
+            the last pclk edge before ``rst_n`` rises, or at the second edge
+            after it, the write must end with PSLVERR after one wait state
+            and leave the register at 0. With its setup phase at the third
+            edge it must complete and land.
 apb_reset   ``presetn`` alone while the channels run: the channels go on,       L3, L4, Resets
             ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0 in reset,
             an access started in reset and one with its setup at the first
@@ -197,9 +203,22 @@ ssc_enable  One CTRL write sets SSC_EN together with a change of RUN while the  
             starts. The first word sent with the new value must carry s = 0,
             so every fine code of its output word is 0, and the next word
             s = STEP, checked on the outputs directly as well as against the
-            model. Three rounds with start offsets 2, 5 and 1. The run fails
-            unless all nine cases were seen and at least 300 vector words
-            with SSC on were compared.
+            model. Then one CTRL write clears SSC_EN while the expander runs
+            with SSC on (SSC_LIMIT 0x4000, so every offset after a run's
+            first word is at least 0x3FFF from 0), with RUN kept at 3, with
+            channel 1 starting, and with channel 1 stopping. The first word
+            with the new value must carry s = 0: the edges of that word on
+            every running channel share one fine code, and the next 12 words
+            carry that code in every slot. The code is 0 on a starting
+            channel, while a channel that runs through the write keeps the
+            phase fraction that SSC gave it. With RUN kept, no output marks
+            the edge at which the write lands, so that word is found by its
+            fine codes and must fall within the cycles at which the write can
+            land. A fourth case clears SSC_EN together with RUN = 0, and the
+            next run with SSC_EN set must carry s = 0 and then +0x4000. Three
+            rounds of each with start offsets 2, 5 and 1. The run fails
+            unless all 21 cases were seen and at least 300 vector words with
+            SSC on were compared.
 =========== =================================================================== ========================
 
 Figures
@@ -215,7 +234,7 @@ top ``word_rate``             1.0      at least 1 ``baobab_tg`` workload
 ============================= ======== ========== ==========================
 
 All partition runs together take under 0.2 s of simulation, and all top runs
-about 3 s, most of it the 65,536-word vector of ``repeat``.
+about 1.7 s, most of it the 65,536-word vector of ``repeat``.
 
 Mutants
 -------
@@ -253,6 +272,12 @@ room:
   end OKAY. A later response must be PSLVERR. The copy asserts at the first
   ``pclk`` edge after ``rst_n`` falls, and the bench also allows the second
   when ``rst_n`` falls within 1 ns of the first.
+* The copy is asserted until the third ``pclk`` edge after ``rst_n`` rises.
+  An access whose setup phase is at the second edge has its access phase
+  between the second and third edges, while the copy is still asserted, so
+  it ends with PSLVERR after one wait state. One whose setup phase is at the
+  third edge begins its access phase after the release and completes
+  normally.
 * ``status_collision`` pulses in the cycle in which its output word is on
   ``edge_*``.
 * ``ctrl_start_offset`` is taken with the first word of a run. The partition
@@ -281,5 +306,8 @@ Misses and weaknesses
 * Reads of STATUS and FIFO_LEVEL are checked against a window of model
   values, so an error of one or two cycles in when a flag is set is not
   seen.
-* A CTRL write that clears SSC_EN while the expander runs is not tested.
-  Every run clears it together with RUN, or while the expander is stopped.
+* A CTRL write that clears SSC_EN and leaves RUN as it is can't show the
+  edge at which it lands, because no output marks that edge. A design whose
+  first word after such a write still carried the old offset would look the
+  same as one in which the write landed a cycle later, so only the cases in
+  which RUN changes with SSC_EN catch that fault.
