@@ -7,6 +7,10 @@
 # pin, in the band just above the partition, and one beside every gate of
 # the top that a partition output drives. Clock nets are left out: the tree
 # ends on short wires at the partition's pin.
+#
+# The FIFO macros' clock pins get a diode each as well. The macro's own clock
+# wiring takes that gate close to the limit of the kit's stricter deck even on
+# a short wire (ratio 232 in a final run of release 1.3's RTL).
 
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
@@ -72,6 +76,41 @@ foreach inst [$db_block getInsts] {
 }
 puts "flow: $partition_diodes diodes at partition inputs, $load_diodes beside gates that partitions drive,\
   $skipped_clock clock pins left out"
+
+# FIFO macro clock pins
+# A micron outside the floorplan's 6 um macro halo, level with the pin;
+# detailed placement takes each diode to the nearest free site.
+set clock_pin_diodes 0
+set offset [expr {7.0 * $dbu}]
+foreach inst [$db_block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $hardened_blocks} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "flow: macro [$inst getName] has no connected A_CLK"
+  }
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set distances [list \
+    [list west [expr {$x - [$box xMin]}]] [list east [expr {[$box xMax] - $x}]] \
+    [list south [expr {$y - [$box yMin]}]] [list north [expr {[$box yMax] - $y}]]]
+  switch [lindex [lsort -integer -index 1 $distances] 0 0] {
+    west  { set x [expr {[$box xMin] - $offset}] }
+    east  { set x [expr {[$box xMax] + $offset}] }
+    south { set y [expr {[$box yMin] - $offset}] }
+    north { set y [expr {[$box yMax] + $offset}] }
+  }
+  place_diode [$iterm getNet] $x $y
+  incr clock_pin_diodes
+}
+puts "flow: $clock_pin_diodes diodes at FIFO macro clock pins"
+if {$clock_pin_diodes != 3} {
+  error "flow: expected a diode at each of the three FIFO macros' clock pins"
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -8,8 +8,10 @@
 # of 249 and 244 (limit 200). Each table input that a cell of the partition
 # drives therefore gets a diode of its own, in the first row outside the
 # table's halo, level with the pin. Inputs held by a tie cell run a few
-# microns on low metal and get none; the table's clock pin is left out, since
-# the tree ends on a short wire there.
+# microns on low metal and get none. The clock pin gets one too: the macro's
+# own clock wiring takes its gate close to the limit, and a final run of
+# release 1.3's RTL read a ratio of 241 there with the tree's last buffer
+# 20 um from the pin.
 
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
@@ -17,17 +19,11 @@ set diode_master [[ord::get_db] findMaster $antenna_cell]
 if {$diode_master eq "NULL"} {
   error "flow: no master $antenna_cell for the table-input diodes"
 }
-set clock_nets [dict create]
-foreach net [sta::find_all_clk_nets] {
-  dict set clock_nets [$net getName] 1
-}
-
 # Clear of the table's halo (setup.tcl) by a micron; detailed placement then
 # takes each diode to the nearest free site.
 set diode_offset [expr {round(($table_halo + 1.0) * $dbu)}]
 set table_diodes 0
 set tied_inputs 0
-set skipped_clock 0
 set diode_index 0
 foreach inst [$db_block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -37,10 +33,6 @@ foreach inst [$db_block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[dict exists $clock_nets [$net getName]]} {
-      incr skipped_clock
       continue
     }
     set drivers {}
@@ -75,7 +67,7 @@ foreach inst [$db_block getInsts] {
     incr table_diodes
   }
 }
-puts "flow: $table_diodes diodes at table inputs, $tied_inputs tied inputs and $skipped_clock clock pins left out"
+puts "flow: $table_diodes diodes at table inputs, clock pins included, $tied_inputs tied inputs left out"
 if {$table_diodes == 0} {
   error "flow: no table input got a diode"
 }
