@@ -40,6 +40,10 @@ partition, RC attempt 5 sign-off FAIL   +0.088   0.000    +0.016    0         0 
 top, RC attempt 5       sign-off FAIL   +0.054   0.000    +0.018    0         0     258,220    rc_correlation.rst
 partition, main 0a927e4 sign-off PASS   +0.088   0.000    +0.016    0         0     367,908    rc_correlation.rst
 top, main 0a927e4       sign-off PASS   +0.047   0.000    +0.025    0         0     255,204    rc_correlation.rst
+partition, 1.3 first    sign-off PASS   +0.100   0.000    +0.029    0         0     365,212    release.rst
+top, 1.3 first          sign-off FAIL   +0.037   0.000    +0.030    0         0     258,149    release.rst
+partition, release 1.3  sign-off PASS   +0.097   0.000    +0.029    0         0     365,099    release.rst
+top, release 1.3        sign-off PASS   +0.066   0.000    +0.024    0         0     260,089    release.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -90,3 +94,10 @@ Partition and top "main 0a927e4" are a final run of commit 0a927e4, the
 fifth attempt with the flow's count of electrical violations fixed. Both
 levels passed sign-off and RC correlation missed on 12 endpoints; its flow
 is main's, and the release stays commit ec56ceb.
+
+Partition and top "1.3 first" are a final run of commit 4cb0086, release
+1.3's RTL with the benches of commit 77378b4. The top failed sign-off only
+on its bench runs, which still held the old reset count, and the stricter
+antenna deck failed at both levels on SRAM clock pins. "Release 1.3" is the
+final run of commit 1679a85, which adds diodes at those pins (run record
+"Release 1.3").

@@ -12,92 +12,72 @@ into transition, level, drive enable and 7-bit fine delay for its serializer.
 
 ![The top: four partitions (blue), three FIFO SRAMs (magenta) and the top's own cells (yellow)](runs/top_overview.png)
 
-**Status: release 1.2, both levels signed off.** One `make signoff` from a
-clean clone of commit ec56ceb rebuilt both levels to GDS and ended `SIGNOFF
-PASS edge_channel` (29 checks) and `SIGNOFF PASS baobab_tg` (30 checks),
-with both power goals and both die-area goals met. Flat timing, stage
-margins, utilisation and channels, scan shift, the four-state check, the
-port-buffer strip's IR drop and the stricter antenna deck pass on it. One
-of the project's own checks fails and stands in `signoff/pending`: RC
-correlation (Metal1 +13.6% and 9 of 212 endpoints beyond 225 ps), worse
-than in release 1.1. The RTL is frozen at commit 2d7aff9.
+**Status: not signed off.** Release 1.3's final run, one `make signoff`
+from a clean clone of commit 1679a85, rebuilt both levels to GDS and ended
+`SIGNOFF PASS edge_channel` (29 checks) and `SIGNOFF PASS baobab_tg` (30
+checks), with the power, die-area and timing goals met. One of the
+project's own checks fails on it, RC correlation (Metal1 -7.0% and 8 of
+221 endpoints beyond 225 ps), as it has in every attempt, and it stands in
+`signoff/pending`. Every other own check passes.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit ec56ceb, and its figures come from the final run
-recorded in [the release record](runs/release.rst): one `make signoff` from
-a clean clone of that commit with `build/` empty. It takes 16.8% less power
-in the partition (38.575 mW against 46.376 mW) and 17.7% less at the top
-(166.702 mW against 202.642 mW) on the same workload, clock and outline,
-under the goals of 39.5 mW and 172.0 mW. Both clock trees are built of
-smaller buffers: `sg13g2_buf_2` leaves, an `sg13g2_buf_4` trunk and an
-`sg13g2_buf_8` root in the partition, `sg13g2_buf_4` and `sg13g2_buf_8` at
-the top, in place of `sg13g2_buf_16` throughout, which cut clock power from
-12.65 to 5.14 mW and from 9.55 to 4.84 mW. Both outlines are now fixed
-figures that the floorplan and the target check hold. The plan's section
-Power gives each measure and its cost, the run record
-[Power](runs/power.rst) the analysis by class, and the integration notes
-the new clock insertion figures. Commits after ec56ceb change documents,
-records, the pending list and the flat timing check's report, and the
-partition's flow in the RC correlation attempts that the README's open
-items list.
+Release 1.3 is commit 1679a85. Its figures come from the final run recorded
+in [the release record](runs/release.rst), one `make signoff` from a clean
+clone of that commit with `build/` empty. It mends three faults of the RTL
+against the interface specification:
+
+* The SSC offset that a word carries, and the move of the profile after it,
+  now follow the CTRL value that decided the word. A CTRL write that set
+  SSC_EN together with a change of RUN used to send the first word of the
+  new value one step ahead, and a write that stopped the expander moved the
+  profile once.
+* Every input of a register that drives an SRAM pin now changes only at a
+  `clk` edge. A word reset that reached the table registers at different
+  times could write a table entry that no access addressed.
+* The APB side reads its copy of the word reset only through a `pclk` flop,
+  so a cut access ends refused or with its whole response, never a mixture.
+  The copy now releases at the third `pclk` edge after `rst_n` rises.
+
+The flow adds antenna diodes at the SRAM clock pins of both levels, which the
+stricter antenna deck failed in the release's first final run (commit
+4cb0086). Power is 38.454 mW in the partition and 166.569 mW at the
+top, under the goals of 39.5 and 172.0 mW, and both levels meet timing
+(setup +0.097 and +0.066 ns, hold +0.029 and +0.024 ns). Commits
+after 1679a85 change documents and records only.
 `signoff run --release` on both levels of that build: `SIGNOFF PASS
 edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31 passed`.
 
-Release 1.2 was to hold every other figure of release 1.1, and one it does
-not: RC correlation came out worse than its pending row (Metal1 +13.6%
-against +8.2%, 9 of 212 endpoints beyond 225 ps against 4 of 211). The
-smaller tree widened the clock term of the estimate's error, and a layer RC
-fitted again did not bring the endpoints within the limit
+Releases 1.2 (commit ec56ceb), 1.1 (commit 5da16b9) and 1.0 (commit
+3a1cfc5) stay in the release record and buildable at their commits.
+
+Still open, with its figure in `signoff/pending`: RC correlation on the
+routed partition. Every layer but Metal1 is within 3.5% of extraction, and
+Metal1 reads 7.0% light. Across the final runs since release 1.1 the count of
+endpoints beyond 225 ps has moved with placement between 4 and 16, and in
+release 1.3's two final runs, whose partitions differ only by the diodes at
+the tables' clock pins, it read 4 and 8. The endpoint error comes from whole units' nets reading heavy or
+light together, which one capacitance per layer cannot follow
 ([RC correlation](runs/rc_correlation.rst)).
-
-A first final run, of commit 799fd3a, failed the partition's sign-off on
-one port register's clock skew (0.666 ns against 0.5 ns), and stays in the
-release record beside the fix. Release 1.1 (commit 5da16b9) and release 1.0
-(commit 3a1cfc5) stay in the same record and buildable at their commits.
-
-Still open, with its figure in `signoff/pending`:
-
-* RC correlation on the routed partition, third attempt: every layer but
-  Metal1 within 1.4% (Metal1 +13.6%), and 9 of the 212 worst endpoints
-  differ from extraction by more than 225 ps (-0.266 to +0.483 ns). A
-  fourth attempt (commit e3380aa: layer RC fitted to release 1.2, long nets
-  of drive-1 gates buffered at global route) came closer in its final run,
-  Metal1 +8.6% and 7 of 215 endpoints, but failed the partition's port skew
-  at sign-off (0.535 ns against 0.5 ns) and was not adopted. A fifth
-  (commit ed438ac: far-sink clock buffers fed through buffer chains, a port
-  register check at the clock stage, Metal1 at the new length ratio) passed
-  every layer (Metal1 +0.3%) and the port skew (0.310 ns), but 12 of 209
-  endpoints missed and the partition failed sign-off on one SRAM output's
-  capacitance (64.03 fF against 64 fF). With the flow's count of electrical
-  violations fixed (commit 0a927e4), a final run ended `SIGNOFF PASS` at
-  both levels (power 39.147 and 169.04 mW), every layer within 2.7%, and
-  the same 12 of 209 endpoints beyond 225 ps. The endpoint error comes from
-  whole units' nets reading heavy or light together, which one capacitance
-  per layer cannot follow
-  ([RC correlation](runs/rc_correlation.rst)).
-
-Main's flow is commit 0a927e4's, whose final run is recorded beside the
-release's; release 1.2 stays commit ec56ceb and builds at that commit.
 
 ## Sizes
 
 The statement of work estimated 17,000 instances a partition and 12,000 for
-the top's own logic, 80,000 in all. The final run of release 1.2 holds
-82,727 placed standard cells and 11 SRAM macros (84,626 cells with the
+the top's own logic, 80,000 in all. The final run of release 1.3 holds
+83,767 placed standard cells and 11 SRAM macros (85,715 cells with the
 antenna diodes, fill left out). The plan's section on levels and sizes gives
 the reasons for the difference.
 
 | Level | Synthesised cells | Standard cells, final | Antenna diodes | SRAM macros |
 |---|---|---|---|---|
-| `edge_channel`, each of four | 12,876 | 17,930 | 162 | 2 |
-| `baobab_tg`, its own | 5,723 | 11,007 | 1,251 | 3 |
-| Total | 57,227 | 82,727 | 1,899 | 11 |
+| `edge_channel`, each of four | 12,909 | 18,130 | 173 | 2 |
+| `baobab_tg`, its own | 5,767 | 11,247 | 1,256 | 3 |
+| Total | 57,403 | 83,767 | 1,948 | 11 |
 
 ## Targets and results
 
-Figures come from the final run of release 1.2, one `make signoff` from a
-clean clone of commit ec56ceb ([release record](runs/release.rst)), unless
+Figures come from the final run of release 1.3, one `make signoff` from a
+clean clone of commit 1679a85 ([release record](runs/release.rst)), unless
 the run column says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -109,20 +89,20 @@ the run column says otherwise.
 | Partition starting utilisation, outline | 56%, about 1.6:1 | 55.8%, 716.16 x 1,149.12 um core (1.60) | final run |
 | Die area, partition and top | at most 845,000 and 4,545,000 um2 | 844,959 and 4,545,000 um2 | sign-off `goals` |
 | Channels between partitions | at most 30 um | 29.76 um | own check, utilisation |
-| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.063 ns, hold +0.030 ns | sign-off `slack` |
-| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.071 ns, hold +0.033 ns | sign-off `slack` |
+| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.097 ns, hold +0.029 ns | sign-off `slack` |
+| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.066 ns, hold +0.024 ns | sign-off `slack` |
 | Electrical limits, both levels | none over | none over, every port buffered | sign-off `electrical` |
 | Static IR drop | 1.5% a level | passes at both levels, strip under the partitions 0.003% | sign-off `ir`, [strip record](runs/port_buffer_strip_ir.rst) |
 | DRC, LVS, equivalence, both levels | clean | clean | sign-off `drc`, `lvs`, `equiv` |
-| Flat timing across the levels | 0 ns or better | setup +0.063 ns, hold +0.030 ns | [flat timing](runs/flat_timing.rst) |
+| Flat timing across the levels | 0 ns or better | setup +0.066 ns, hold +0.024 ns | [flat timing](runs/flat_timing.rst) |
 | Flow's last figure against sign-off | within 50 ps | equal at both levels | [release record](runs/release.rst) |
-| RC correlation, partition | 5% per layer, 225 ps | Metal1 +13.6%, others within 1.4%; 9 of 212 endpoints over (release 1.1: +8.2%, 4 of 211) | [RC correlation](runs/rc_correlation.rst) |
+| RC correlation, partition | 5% per layer, 225 ps | Metal1 -7.0%, others within 3.5%; 8 of 221 endpoints over (release 1.1: +8.2%, 4 of 211) | [RC correlation](runs/rc_correlation.rst) |
 | Stage margins, both levels | none that met its placement margin fails | none fails | [stage margins](runs/stage_margins.rst) |
 | Scan shift | every chain | 4 partition chains and all 20 top chains pass | [scan shift](runs/scan_shift.rst) |
 | Control outputs known after reset | every one | pass on both netlists | [four-state check](runs/xcheck.rst) |
 | Antennas, stricter deck | ratio 220 at most | no gate over the limit at either level | [antennas](runs/antenna_strict.rst) |
-| Power on the workload, partition and top | release 1.2: at most 39.5 and 172.0 mW, 15% under release 1.1 | 38.575 and 166.702 mW, 16.8% and 17.7% under release 1.1 (46.376 and 202.642 mW) | sign-off `power`, [release record](runs/release.rst) |
-| Placed instances | 80,000 estimate | 82,727 standard cells and 11 SRAMs | [sizes](#sizes) |
+| Power on the workload, partition and top | at most 39.5 and 172.0 mW, 15% under release 1.1 | 38.454 and 166.569 mW, 17.1% and 17.8% under release 1.1 (46.376 and 202.642 mW) | sign-off `power`, [release record](runs/release.rst) |
+| Placed instances | 80,000 estimate | 83,767 standard cells and 11 SRAMs | [sizes](#sizes) |
 
 The FIFO passes one vector a cycle only while its SRAMs are empty (bypass).
 Three single-port 256x64 macros move 192 bits a cycle, so with a backlog and
@@ -132,32 +112,32 @@ states the full rule.
 
 ### Known weaknesses
 
-* Release 1.2 carries the open item above, worse than in release 1.1.
+* Release 1.3 carries the open item above.
 * The four-state check does not simulate the RTL: Icarus rejects the P6
   sums' variable index into an array of sums since commit 2d7aff9, and the
   check runs on the two netlists only.
 * Sign-off times the top against the partition's Liberty views, which have
   scalar arcs. The top's implementation constraints keep 0.15 ns of extra
   hold margin at the partition boundary for that, and flat timing checks the
-  result (boundary hold +0.115 ns flat against +0.155 ns on the views at the
-  fast corner in release 1.2).
+  result (boundary hold +0.124 ns flat against +0.182 ns on the views at the
+  fast corner in release 1.3).
 * The flow's figures before its last report time the scan controls at the
   function period, since the implementation constraints leave them free for
   hold repair in both modes. Only the last report, per mode, is comparable
   with sign-off.
 * The top's own tree depth moves by a few tenths of a nanosecond between
-  releases (mean `clk` arrival at the slow corner 2.82, 3.14 and 2.95 ns in
-  releases 1.0, 1.1 and 1.2). A rebuild of release 1.0's commit on this
+  releases (mean `clk` arrival at the slow corner 2.82, 3.14, 2.95 and 2.99
+  ns in releases 1.0, 1.1, 1.2 and 1.3). A rebuild of release 1.0's commit on this
   machine gave 2.82 ns again, so the partition's new views steered the
   top's placement and tree, not the tools. The integration notes give each
   release's figures.
-* The smaller clock buffers of release 1.2 bring the clock-pin slew at the
-  typical corner to 111.3 ps in the partition and 134.2 ps at the top,
-  against sign-off's 150 ps (48.0 and 58.9 ps in release 1.1).
+* The smaller clock buffers of release 1.2 bring the clock-pin slew to
+  104.8 ps in the partition and 108.4 ps at the top in release 1.3, against
+  sign-off's 150 ps (48.0 and 58.9 ps in release 1.1).
 * The flow's ECO rounds stop once sign-off's extraction shows no negative
   slack, not once their 0.03 ns hold margin is met. The first final run of
-  release 1.2 ended the top's hold at +0.000055 ns; the final run ended at
-  +0.030 and +0.033 ns.
+  release 1.2 ended the top's hold at +0.000055 ns. Release 1.3's final run
+  ended at +0.029 ns in the partition and +0.024 ns at the top.
 * Main's layer RC was fitted to release 1.2's final run, with Metal1 set
   to the fourth attempt's length ratio; Metal1's estimate follows each
   run's global routes, and its ratio fell in every run until only Metal1
@@ -168,16 +148,27 @@ states the full rule.
   and its ECO round counted no capacitance violation on sign-off's
   extraction, where sign-off read one SRAM output's net at 64.03 fF against
   64 fF: the timer's list of violators leaves out a pin that misses its
-  limit by a hair. Main's flow adds the worst pin of the timer's verbose
-  report, one for each kind and corner; a second such pin at the same
-  corner would still be left out. Release 1.2's flow counts from the list
-  alone.
+  limit by a hair. The flow adds the worst pin of the timer's verbose
+  report, one for each kind and corner, so a second such pin at the same
+  corner would still be left out.
 * The clock stage's port register check holds the partition only; the top
   sets no limit for it, and its port skew is judged by sign-off alone.
 * The router's antenna repair and sign-off's antenna check do not see the
   nets into the partition's tables or across the partitions' edges, since
   the macros' views carry no antenna areas. Diodes placed by script beside
-  those pins keep them clear, and only the stricter deck checks them.
+  those pins, and beside every SRAM clock pin, keep them clear, and only the
+  stricter deck checks them.
+* The reset skew check simulates generic gate netlists of two units (a
+  channel's broadcast registers with its partition, and the APB slave) with
+  ideal delays, and models no metastability. The vector FIFO's SRAM pin
+  registers, which follow the same rule, are not simulated by it, and only
+  the assertion of the word reset is swept
+  ([reset skew](runs/reset_skew.rst)).
+* The top bench can't see at which edge a CTRL write that clears SSC_EN
+  with RUN unchanged lands, so that case is checked only within the edges
+  at which it may land. One top mutant (the partition's table-write accept
+  held open but for its word term) survives the top bench and is caught by
+  the partition bench (verification plan, section Mutants).
 
 ## Layout of the repository
 
@@ -222,6 +213,7 @@ counts as signed off; the project writes no check of its own in its place.
 | `make signoff` | every level to GDS, the sign-off command on both levels, every own check and the hand-off views |
 
 `make ci` takes 8 to 15 minutes on this machine's 15 cores. `make signoff`
-from a clean checkout took 2 hours 57 minutes on four threads a stage for release 1.2,
+from a clean checkout took 1 hour 32 minutes on four threads a stage for release 1.3,
+2 hours 57 minutes for release 1.2,
 and 4 hours 39 minutes for release 1.1 on a machine of the same kind on
 which release 1.0's run had taken 2 hours 6 minutes.
