@@ -146,13 +146,16 @@ Second review
      - serious, fixed
      - Registers that drive SRAM pins have no asynchronous reset, and every
        input of theirs changes only at a clock edge, so tables survive a word
-       reset as the interface states. Zero-delay simulation can't show the
-       disturbance itself.
+       reset as the interface states. TABLE_DATA_LO and TABLE_DATA_HI, whose
+       values a table write carries, clear synchronously, and the word side's
+       handshake registers clear only towards no access. Zero-delay
+       simulation can't show the disturbance itself.
      - partition ``reset`` (reset 100 ps before an edge, run without
        rewriting the tables); the absence of reset pins on those registers is
        held by the scan and floorplan target check; the ``reset-skew`` check
-       cuts a table write with a reset that reaches each register at its own
-       time
+       cuts a table write that the register block issues with a reset that
+       reaches each register at its own time, and resets the word domain
+       while the handshake is idle after a refused write
    * - R5
      - An APB write answered with PSLVERR during a word reset still reached the
        word side after its reset and started the pattern.

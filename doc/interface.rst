@@ -198,7 +198,9 @@ released through a two-flop synchronizer in its own domain. While
 ``rst_n`` alone (word domain):
 
 * clears every register, the FIFO (level 0), the expander, the SSC generator
-  and every channel's state. A channel's pin state returns to drive off
+  and every channel's state. TABLE_DATA_LO and TABLE_DATA_HI clear at the
+  second ``clk`` edge after the assertion (the third if ``rst_n`` falls just
+  before an edge). A channel's pin state returns to drive off
   (level 0, drive 0) and its outputs carry no transition. The tables keep
   their contents. Every SRAM input changes only at a ``clk`` edge, an access
   that was registered before the reset asserted may still complete, and
@@ -213,8 +215,9 @@ released through a two-flop synchronizer in its own domain. While
   rises. An access that is in its access phase while that copy is asserted
   ends with PSLVERR after one wait state, has no effect and reads 0. An
   access that was waiting for the word domain when the copy asserted ends the
-  same way. A table write among them may or may not have been written, and
-  no other write survives the reset. A request that the word domain sees
+  same way. A table write among them may or may not have been written, even
+  one to a running channel, and no other write survives the reset. A table
+  entry that was written holds exactly the value that the write carried. A request that the word domain sees
   after its reset is ignored until it has been seen low, so a refused access
   never takes effect later.
 * An access whose setup phase is at the first ``pclk`` edge after ``rst_n``

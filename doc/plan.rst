@@ -127,9 +127,17 @@ receives the synchronized word reset and retimes it through two flops of its
 own, with the same bypass. The registers that drive SRAM pins have no reset,
 and every input of theirs changes only at a clock edge. Their logic reads the
 reset through a sampling flop, and the registers it reads clear synchronously
-or have no reset. So a reset can't move an SRAM input between clock edges or
-mix old and cleared inputs at one edge. For the same reason the APB side
-reads its copy of the word reset only through a ``pclk`` flop.
+or have no reset. The same holds one stage earlier for the registers whose
+values a table write carries (TABLE_DATA_LO and TABLE_DATA_HI), which clear
+through a sampling flop of their own. So a reset can't move an SRAM input
+between clock edges or mix old and cleared inputs at one edge. For the same
+reason the APB side reads its copy of the word reset only through a ``pclk``
+flop. The word side's handshake registers clear asynchronously, but each of
+them clears towards no access (the synchronized request to 0, the
+acknowledge to 1), so a reset can cut an access short and never serves one.
+The channels' run and busy registers clear asynchronously as well, so a reset
+can let a table write that it cuts through to a channel that was running,
+with its whole entry.
 
 Clock gates are one wrapper around ``sg13g2_slgcp_1``, whose test enable is
 ``scan_en``. The partition gates its datapath while the channel is stopped and

@@ -1,8 +1,9 @@
 // APB registers in the word domain, and this domain's side of the four-phase handshake.
 // The acknowledge follows the synchronized request one cycle later, and an access
 // is served in the cycle where the request is up and the acknowledge still down.
-// The request synchronizer and the acknowledge reset to 1, so after a word reset a
-// request is ignored until it has been seen low.
+// The acknowledge resets to 1 and stays 1 until the request synchronizer holds a
+// sample taken after the reset, so after a word reset a request is ignored until
+// it has been seen low.
 module register_block (
   input  logic        clk,
   input  logic        rst_n,
@@ -68,10 +69,16 @@ module register_block (
   logic        limit_clk;
   logic        low_clk;
   logic        high_clk;
+  logic [1:0]  settled;
+  logic        reset_seen_n;
 
   // Handshake
+  // A word reset may reach these registers at different times around one edge.
+  // Each of them then moves only towards no access (request seen 0, acknowledge
+  // 1), so the reset can cut an access short but never serve one, such as the
+  // previous access again.
   bit_sync #(
-    .RESET_VALUE(1'b1)
+    .RESET_VALUE(1'b0)
   ) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -79,11 +86,21 @@ module register_block (
     .q(request_seen)
   );
 
+  // The synchronizer holds a sample of the request from the second edge after
+  // the release on, and the acknowledge follows it from the third.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 2'b00;
+    end else begin
+      settled <= {settled[0], 1'b1};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b1;
     end else begin
-      acknowledge <= request_seen;
+      acknowledge <= request_seen | !settled[1];
     end
   end
 
@@ -93,6 +110,10 @@ module register_block (
   // Channel state for table writes. A word that has just left the broadcast
   // registers shows in the partition's registered busy two cycles later; two
   // accesses are always further apart than that, so a stop can't slip through.
+  // A word reset clears this state asynchronously. It can then let a table write
+  // that it cuts through to a running channel, which the reset stops; that write
+  // carries its own whole entry, and the partition drops it if it still sees the
+  // channel busy.
   assign busy = run | word_run | pipeline_busy;
   assign channel = request_data[13:12];
   assign table_refused = request_write & (request_address == ADDRESS_TABLE_WRITE) & busy[channel];
@@ -195,33 +216,41 @@ module register_block (
   end
 
   // Table data window
+  // A table write carries these registers to the partition's SRAM pins, so they
+  // change only at clk edges: the word reset clears them synchronously, through
+  // a flop that samples it, from the second edge of the reset on. A reset that
+  // cuts a table write then sends the whole entry or no write.
+  always_ff @(posedge clk) begin
+    reset_seen_n <= rst_n;
+  end
+
   assign low_write = write_access & (request_address == ADDRESS_TABLE_LOW);
   assign high_write = write_access & (request_address == ADDRESS_TABLE_HIGH);
 
   clock_gate u_low_gate (
     .clk(clk),
-    .enable(low_write),
+    .enable(low_write | !reset_seen_n),
     .test_enable(scan_en),
     .gated_clk(low_clk)
   );
 
   clock_gate u_high_gate (
     .clk(clk),
-    .enable(high_write),
+    .enable(high_write | !reset_seen_n),
     .test_enable(scan_en),
     .gated_clk(high_clk)
   );
 
-  always_ff @(posedge low_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge low_clk) begin
+    if (!reset_seen_n) begin
       table_low <= 32'd0;
     end else begin
       table_low <= request_data;
     end
   end
 
-  always_ff @(posedge high_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge high_clk) begin
+    if (!reset_seen_n) begin
       table_high <= 32'd0;
     end else begin
       table_high <= request_data;

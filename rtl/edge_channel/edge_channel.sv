@@ -36,7 +36,8 @@ module edge_channel
   assign scan_out = '0;
 
   // Reset retiming
-  // The SRAM enables also take the retimed reset as data, so that a reset clears them at a clock edge
+  // The tables' write logic reads the retimed reset only through a flop that samples it, so that a reset moves
+  // their SRAM pins only at a clock edge
   /* verilator lint_off SYNCASYNCNET */
   logic reset_n;
   /* verilator lint_on SYNCASYNCNET */
