@@ -62,13 +62,15 @@ for model in "${models[@]}"; do
 done
 
 # Units, their asynchronous nets and named groups of registers
-# The channel's early group is the broadcast table index, which its named
-# pattern clears first. The APB unit's groups are the response registers that
-# one named pattern each lets see the reset early.
+# The channel's early group is TABLE_DATA_LO and TABLE_DATA_HI, which its named
+# cut write sees cleared first; its idle group is the request synchronizer's
+# output and the busy state of channel 0, which its named idle pattern clears
+# first. The APB unit's groups are the response registers that one named
+# pattern each lets see the reset early.
 declare -A unit_top=([channel]=reset_skew_channel [apb]=reset_skew_apb)
 declare -A unit_nets=([channel]="--net rst_n --net u_channel.reset_n"
                       [apb]="--net rst_n --net u_apb.word_reset_n")
-declare -A unit_groups=([channel]="--group early=^table_index\\["
+declare -A unit_groups=([channel]="--group early=^table_entry\\[ --group idle=^(u_registers\\.request_seen|run\\[0\\]|u_broadcast\\.partition_busy_seen|u_channel\\.run_p0)\$"
                         [apb]="--group ready=^apb_pready\$ --group data=^apb_prdata\\[")
 
 netlist() {
