@@ -1218,6 +1218,9 @@ module baobab_tg_tb;
     source(-1, 0, 2, 100, 3);
     wait_clk(150);
     apb_write(ADDR_IRQ_ENABLE, 32'h7);
+    apb_write(ADDR_TABLE_DATA_LO, 32'hA5C3_96E1);
+    apb_write(ADDR_TABLE_DATA_HI, 32'h5A3C_691E);
+    apb_write(ADDR_SSC_LIMIT, ssc_units(650));
 
     // reset in mid-traffic, at a time that is on neither clock's edge
     #(1.234);
@@ -1249,6 +1252,9 @@ module baobab_tg_tb;
     apb_read(ADDR_SSC_STEP);
     apb_read(ADDR_STATUS);
     apb_read(ADDR_FIFO_LEVEL);
+    apb_read(ADDR_TABLE_DATA_LO);
+    apb_read(ADDR_TABLE_DATA_HI);
+    apb_read(ADDR_SSC_LIMIT);
     source(0);
     wait_clk(10);
     apb_read(ADDR_FIFO_LEVEL);
@@ -1259,6 +1265,8 @@ module baobab_tg_tb;
     // the tables survive, the registers start again from 0
     apb_write(ADDR_SSC_STEP, ssc_units(41));
     apb_write(ADDR_SSC_LIMIT, ssc_units(1500));
+    apb_write(ADDR_TABLE_DATA_LO, 32'h0F1E_2D3C);
+    apb_write(ADDR_TABLE_DATA_HI, 32'hC3D2_E1F0);
     apb_write(ADDR_CTRL, 32'h0003_0100);
     set_run(4'hF, 1'b1, 3);
     source(300, 0, 1, 100, 3);
@@ -1277,6 +1285,9 @@ module baobab_tg_tb;
     wait_clk(40);
     source(0);
     apb_read(ADDR_FIFO_LEVEL);
+    apb_read(ADDR_TABLE_DATA_LO);
+    apb_read(ADDR_TABLE_DATA_HI);
+    apb_read(ADDR_SSC_LIMIT);
     apb_write(ADDR_SSC_STEP, ssc_units(5));
     apb_write(ADDR_SSC_LIMIT, ssc_units(300));
     apb_write(ADDR_CTRL, 32'h0000_0100);
