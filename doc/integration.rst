@@ -154,15 +154,15 @@ no phase relation between them. Both clocks are timed with 225 ps of setup
 and 50 ps of hold uncertainty, and all paths with 5% early and late derates.
 
 The last three columns give sign-off's mean arrival at the block's
-registers on that clock in the final run.
+registers on that clock in the final run of release 1.4.
 
 ========== ========================= ======== ======= ====== ======= ======
 Clock      Entry                     Function Shift   Slow   Typical Fast
                                      (ns)     (ns)    (ns)   (ns)    (ns)
 ========== ========================= ======== ======= ====== ======= ======
-``clk``    north edge, x = 1,915.68  7.5      40.0    3.139  1.990   1.365
+``clk``    north edge, x = 1,915.68  7.5      40.0    3.068  1.898   1.262
            um (133 MHz)
-``pclk``   west edge, y = 1,202.04   20.0     40.0    0.939  0.602   0.416
+``pclk``   west edge, y = 1,202.04   20.0     40.0    0.792  0.497   0.336
            um (50 MHz)
 ========== ========================= ======== ======= ====== ======= ======
 
@@ -190,16 +190,16 @@ kept for the trace below. Release 1.0's views were not recorded, so its
 partition column comes from a rebuild of its commit on this machine, which
 reproduced its top figures to the picosecond.
 
-================================== ====================== ====================== ====================== ====================== ======================
-Figure (ns)                        Release 1.0            Release 1.1            Release 1.2,           Release 1.2            Release 1.3
-                                   (3a1cfc5)              (5da16b9)              first run (799fd3a)    (ec56ceb)              (1679a85)
-================================== ====================== ====================== ====================== ====================== ======================
-Partition views, slow / typ / fast 1.613 / 1.050 / 0.735  1.670 / 1.090 / 0.763  2.058 / 1.273 / 0.833  2.008 / 1.243 / 0.813  1.967 / 1.219 / 0.801
-Partition port skew, slow          not recorded           0.292                  0.666                  0.345                  0.094
-Top ``clk``, slow / typ / fast     2.820 / 1.793 / 1.230  3.139 / 1.990 / 1.365  3.038 / 1.876 / 1.244  2.950 / 1.827 / 1.213  2.993 / 1.850 / 1.228
-Top ``pclk``, slow / typ / fast    0.851 / 0.544 / 0.375  0.939 / 0.602 / 0.416  0.812 / 0.509 / 0.343  0.809 / 0.508 / 0.343  0.825 / 0.518 / 0.350
-Top port skew ``clk``, slow        0.132                  0.171                  0.244                  0.182                  0.140
-================================== ====================== ====================== ====================== ====================== ======================
+================================== ====================== ====================== ====================== ====================== ====================== ======================
+Figure (ns)                        Release 1.0            Release 1.1            Release 1.2,           Release 1.2            Release 1.3            Release 1.4
+                                   (3a1cfc5)              (5da16b9)              first run (799fd3a)    (ec56ceb)              (1679a85)              (5580d8c)
+================================== ====================== ====================== ====================== ====================== ====================== ======================
+Partition views, slow / typ / fast 1.613 / 1.050 / 0.735  1.670 / 1.090 / 0.763  2.058 / 1.273 / 0.833  2.008 / 1.243 / 0.813  1.967 / 1.219 / 0.801  2.022 / 1.253 / 0.821
+Partition port skew, slow          not recorded           0.292                  0.666                  0.345                  0.094                  0.154
+Top ``clk``, slow / typ / fast     2.820 / 1.793 / 1.230  3.139 / 1.990 / 1.365  3.038 / 1.876 / 1.244  2.950 / 1.827 / 1.213  2.993 / 1.850 / 1.228  3.068 / 1.898 / 1.262
+Top ``pclk``, slow / typ / fast    0.851 / 0.544 / 0.375  0.939 / 0.602 / 0.416  0.812 / 0.509 / 0.343  0.809 / 0.508 / 0.343  0.825 / 0.518 / 0.350  0.792 / 0.497 / 0.336
+Top port skew ``clk``, slow        0.132                  0.171                  0.244                  0.182                  0.140                  0.223
+================================== ====================== ====================== ====================== ====================== ====================== ======================
 
 Release 1.2 builds both trees of smaller buffers for power (plan, section
 Power). The partition's tree is about 0.34 ns deeper at the slow corner than

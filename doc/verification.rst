@@ -157,9 +157,11 @@ word_reset  ``rst_n`` alone in mid-traffic: ``vec_ready`` 0 in reset, outputs   
             0, APB reads and writes in reset end with PSLVERR and read 0, an
             access with its setup at the first pclk edge after the release
             ends with PSLVERR, a vector is offered in the first cycle after
-            the release, every register reads 0 afterwards and the stored
+            the release, every register reads 0 afterwards (TABLE_DATA_LO,
+            TABLE_DATA_HI and SSC_LIMIT non-zero before it) and the stored
             tables are used without being written again. A second reset 0.1
-            ns before a clk edge. Then 14 reset pulses at different points of
+            ns before a clk edge, with the same three registers read
+            afterwards. Then 14 reset pulses at different points of
             a pending CTRL.RUN write: the access ends with PSLVERR unless its
             response was registered by the pclk edge at which the APB side's
             copy of the word reset asserts, that error is registered one

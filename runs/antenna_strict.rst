@@ -13,6 +13,24 @@ gate whose cumulative ratio lies more than a tenth over the kit's limit (200
 for metal and poly, 20 for vias), on any category it does not know, and on a
 report it cannot read.
 
+Release 1.4
+-----------
+
+On the final run of release 1.4 (commit 5580d8c) the partition has no item
+and the top two gates at 203.8:
+
+.. code-block:: text
+
+   antenna: edge_channel: 0 items, 0 gates over the kit's limit, 0 more than 10% over
+   antenna: baobab_tg: 8 items, 2 gates over the kit's limit, 0 more than 10% over
+   antenna:   Ant.b_Metal4 ratio 203.8 (102% of the limit) at (572.655,1377.35;572.655,1378.335;572.785,1378.335;572.785,1377.35)
+   antenna:   Ant.b_Metal4 ratio 203.8 (102% of the limit) at (572.655,1375.75;572.655,1376.31;572.785,1376.31;572.785,1375.75)
+
+Both gates lie inside the FIFO macro ``u_vector_fifo.u_sram0.u_macro``
+(placed at 4.80, 1,370.46), on one of its input pins, which the net reaches
+from Metal4. It is the same kind of item as the table macro's in the release
+build below, under the ratio of 220 that may stand, so nothing was repaired.
+
 Release build
 -------------
 

@@ -9,10 +9,16 @@ reset-skew`` simulates gate netlists in which every register sees the reset
 through a delay of its own, and sweeps those delays around the clock edges of
 a table write and of an APB access.
 
-On the RTL of commit 77378b4 the check fails in both units: a table write cut
-by the reset lands in the wrong entry, and a cut APB access ends with a
-mixture of the refusal and the response. On the RTL of commit 4cb0086, where
-those registers read only signals that change at clock edges, it passes.
+On the RTL of commit 77378b4 the check failed in both units: a table write cut
+by the reset landed in the wrong entry, and a cut APB access ended with a
+mixture of the refusal and the response. The RTL of commit 4cb0086 mended
+both. The channel unit then drove the table write from its bench, so the
+register block was not simulated. Since commit e4df1ad the register block
+issues the write, and on the RTL of release 1.3 (commit 27b5921) the check
+fails: a write cut at W carries a cleared or half-cleared TABLE_DATA, and a
+reset that comes while the handshake is idle writes an earlier refused write.
+On the RTL of commit b32553b, where TABLE_DATA clears synchronously and the
+handshake clears only towards no access, it passes.
 
 What the check does
 -------------------
@@ -23,9 +29,10 @@ top does.
 =========== ==================================================== ============================================
 Unit        Contents                                             Asynchronous nets
 =========== ==================================================== ============================================
-``channel`` one ``channel_broadcast`` and one ``edge_channel``   the unit's ``rst_n`` (the top's
-            with its reset synchronizer, and the kit's models of ``word_rst_n``) and the partition's retimed
-            both table macros                                    ``reset_n``
+``channel`` ``register_block``, one ``channel_broadcast``        the unit's ``rst_n`` (the top's
+            and one ``edge_channel`` with its reset              ``word_rst_n``) and the partition's retimed
+            synchronizer, and the kit's models of both table     ``reset_n``
+            macros
 ``apb``     ``apb_slave`` behind the reset synchronizer          the unit's ``rst_n`` and the synchronizer's
             ``u_word_reset_apb``                                 output ``word_reset_n``
 =========== ==================================================== ============================================
@@ -62,34 +69,61 @@ a cleared register's output at a register    0 to 0.25 ns after it changes
 Channel patterns
 ~~~~~~~~~~~~~~~~
 
-First the channel runs ten words and drains. In each pattern the bench fills
-both tables with known contents, writes pre-compensation entries 0 = 0xBB and
-5 = 0xAA through the broadcast ports as the register block does (``table_load``
-for one cycle with ``entry_select``, ``entry_index`` and ``entry_data``), and
-checks that they landed. Then it starts a write of 0xCC to entry 5
-(TABLE_DATA_LO 0xCC, TABLE_DATA_HI 0). The broadcast registers take it at edge
-W - 1 and the partition's SRAM pin registers at W.
+The bench stands in for the APB side of the handshake and for the expander of
+channel 0. Its request rises 100 ps after a ``clk`` edge with the address,
+data and direction, and falls one edge after the acknowledge is seen. First
+channel 0 runs ten words and drains. In each pattern the bench fills both
+tables with known contents and writes entry 5 of one table to 0xAA through
+the register block (TABLE_DATA_LO, TABLE_DATA_HI, TABLE_WRITE), and checks
+that it landed. What follows depends on the kind of pattern.
 
-* Pattern 0 has no reset and must write the entry.
-* Pattern 1 is the known failure: the clear reaches the broadcast
-  ``table_index`` 0.3 ns before W, and every other register that ``rst_n``
-  clears, and every reader of the retimed ``reset_n``, 0.3 ns after W.
-* The others draw every tap at random, with E at W - 1, W and W + 1 in turn,
-  and cut a write to the edge-offset table in every other group of three.
+* Cut write. TABLE_DATA_LO is loaded with 0x000000CC and TABLE_DATA_HI with
+  0x11111111, and the request of a TABLE_WRITE to entry 5 rises 100 ps after
+  edge W - 3. The register block serves it in the cycle before W, the
+  broadcast registers take the write at W and the partition's SRAM pin
+  registers at W + 1.
+* Idle after a refused write. Channel 0 is started by a CTRL write,
+  TABLE_DATA is loaded with 0x33333333_000000DD and the same TABLE_WRITE ends
+  with PSLVERR. E is one to three edges after the acknowledge has fallen.
+* Write to the running channel. As the cut write, with channel 0 running and
+  TABLE_DATA at 0x33333333_000000DD, so that the write would be refused.
 
-After the reset, pre-compensation entry 0 must be 0xBB, the cut entry must
-hold its old value or 0xCC, every other entry of both tables must be as
-before, no bit may be unknown, and neither macro may be enabled at ``clk``
-edges 4 to 6 of the reset. The interface allows an access up to the third
-edge (Interface of baobab-tg, section Resets).
+The patterns are these.
+
+============================= ================================================
+Pattern                       Reset
+============================= ================================================
+0, cut write                  none, the entry must be written
+1, cut write, named           TABLE_DATA_LO and TABLE_DATA_HI see the reset
+                              0.3 ns before W, and every other register that
+                              ``rst_n`` clears, and every reader of the
+                              retimed ``reset_n``, 0.3 ns after W
+2, idle, named                the request synchronizer's output, ``run[0]``,
+                              the broadcast's registered busy and the
+                              partition's ``run_p0`` see the reset 0.3 ns
+                              before the first idle edge, every other
+                              register 0.3 ns after it
+3 on, in turn                 every tap at random: cut write at W - 1, W,
+                              W + 1 and W + 2, idle, and write to the running
+                              channel at W - 1 to W + 1; a write to the
+                              edge-offset table in every other group of six
+============================= ================================================
+
+After the reset the cut entry must hold its old value or the value that the
+cut write carried, all 64 bits of it (the interface allows a cut table write
+to land or not, even to a running channel). After a refused write it must be
+unchanged. Every other entry of both tables must be as before, no bit may be
+unknown, neither macro may be enabled at ``clk`` edges 4 to 6 of the reset
+(the interface allows an access up to the third edge), and TABLE_DATA_LO and
+TABLE_DATA_HI must read 0 with OKAY (Interface of baobab-tg, section Resets).
 
 APB patterns
 ~~~~~~~~~~~~
 
 The bench is the APB master and the word side of the handshake. The word side
-follows the interface document: its request synchronizer and acknowledge
-reset to 1, and it registers a response when it sees the request with the
-acknowledge low. An address ending in 3 is answered with PSLVERR and data 0,
+follows the interface document: its acknowledge resets to 1 and stays 1 until
+it has seen the request low after the reset, and it registers a response when
+it sees the request with the acknowledge low. An address ending in 3 is answered with PSLVERR and data 0,
 any other with non-zero data that holds the address and a serial number. Each
 pattern makes one access with random direction, address and data, and puts E
 at one of these edges.
@@ -115,60 +149,71 @@ access must end with its own response.
 Results
 -------
 
-Seed 1, 2,000 patterns a unit. The two patches in ``tests/cases/`` put the
-inputs of commit 77378b4 back into the present RTL, one unit each.
+Seed 1, 2,000 patterns a unit, with the bench of commit e4df1ad. The patches
+in ``tests/cases/`` each put one old input back into the present RTL.
 
-==================================== ===================================== ===================================== =======
-RTL                                  ``channel``                           ``apb``                               Verdict
-==================================== ===================================== ===================================== =======
-commit 4cb0086 (present)             PASS, write landed in 1,761 and not   PASS, 974 refused and 1,026 answered  PASS
-                                     in 238
-commit 77378b4                       FAIL, 218 patterns                    FAIL, 523 patterns                    FAIL
-``reset_skew_table_inputs.patch``    FAIL, 218 patterns                    PASS                                  FAIL
-``reset_skew_apb_direct.patch``      PASS                                  FAIL, 523 patterns                    FAIL
-==================================== ===================================== ===================================== =======
+========================================= =================================== =================================== =======
+RTL                                       ``channel``                         ``apb``                             Verdict
+========================================= =================================== =================================== =======
+commit b32553b (present)                  PASS, cut write landed in 772 and   PASS, 974 refused and 1,026         PASS
+                                          not in 560, to the running channel  answered
+                                          in 0 and not in 333
+commit 27b5921 (release 1.3)              FAIL, 174 patterns                  PASS                                FAIL
+``reset_skew_table_data_async.patch``     FAIL, 97 patterns                   PASS                                FAIL
+``reset_skew_request_set.patch``          FAIL, 1 pattern (named, idle)       PASS                                FAIL
+``reset_skew_table_inputs.patch``         FAIL, 106 patterns                  PASS                                FAIL
+``reset_skew_apb_direct.patch``           PASS                                FAIL, 523 patterns                  FAIL
+========================================= =================================== =================================== =======
 
-On commit 77378b4 the named channel pattern gives the failure as it was
-reported, 0xCC written into entry 0, and the random patterns find writes to
-other entries and entries with data bits from two values. Every failing
-channel pattern has its reset at W:
-
-.. code-block:: text
-
-   reset_skew channel: pattern 1 (named, at W): pre-compensation entry 0 = 00000000000000cc, was 00000000000000bb
-   reset_skew channel: pattern 7 (random, at W): pre-compensation entry 7 = 0000000000000084, was 5d5d5d5d5d5d5d5d
-   reset_skew channel: pattern 16 (random, at W): edge-offset entry 5 = 000000000000008c, expected 00000000a0a0a0a0 or 00000000000000cc
-   reset_skew channel: pattern 70 (random, at W): edge-offset entry 1 = 000000aa, was a4a4a4a4
-   reset_skew channel: 0 failed of the patterns random, at W - 1
-   reset_skew channel: 217 failed of the patterns random, at W
-   reset_skew channel: 0 failed of the patterns random, at W + 1
-   reset_skew channel: FAIL (2000 patterns, 218 failed, 1603 taps, 8 in the early group, seed 1)
-
-In the APB unit both named patterns fail, and the random ones show OKAY for
-an access that had no effect, read data with some bits cleared, and a request
-raised with the previous access's contents:
+On commit 27b5921 the named cut write gives the failure as reported, entry 5
+written with 0 instead of keeping 0xAA or taking 0x11111111_000000CC, and the
+random patterns find entries with bits of both TABLE_DATA values. Failures at
+W - 1 come from the request synchronizer. Its reset value of 1 can serve the
+access one edge early, while TABLE_DATA is being cleared. The named idle
+pattern writes the refused entry:
 
 .. code-block:: text
 
-   reset_skew apb: pattern 0 (named, first access edge): cut access ended with apb_pslverr 0, apb_prdata 00000000; the word side served apb_pslverr 0, apb_prdata c0000002
-   reset_skew apb: pattern 1 (named, response edge): cut access ended with apb_pslverr 0, apb_prdata 00000000; the word side served apb_pslverr 0, apb_prdata 98800004
-   reset_skew apb: pattern 2 (random, response edge): cut access ended with apb_pslverr 0, apb_prdata 05800006; the word side served apb_pslverr 0, apb_prdata 8fc00006
-   reset_skew apb: pattern 8 (random, request edge): request up with contents other than its access's own at 3 samples
-   reset_skew apb: pattern 33 (random, first access edge): cut access ended with apb_pslverr 0, apb_prdata 00000000; the word side served apb_pslverr 1, apb_prdata 00000000
-   reset_skew apb: FAIL (2000 patterns, 523 failed, 941 refused, 605 answered, 39 taps, seed 1)
+   reset_skew channel: pattern 1 (named, cut write at W): pre-compensation entry 5 = 0000000000000000, expected 00000000000000aa or 11111111000000cc
+   reset_skew channel: pattern 2 (named, idle after a refused write): pre-compensation entry 5 = 33333333000000dd after a refused write, was 00000000000000aa
+   reset_skew channel: pattern 6 (random, cut write at W - 1): edge-offset entry 5 = 00000000000000c0, expected 00000000000000aa or 00000000000000cc
+   reset_skew channel: pattern 13 (random, cut write at W): pre-compensation entry 5 = 01111011000000c8, expected 00000000000000aa or 11111111000000cc
+   reset_skew channel: 40 failed of 333 patterns random, cut write at W - 1
+   reset_skew channel: 132 failed of 333 patterns random, cut write at W
+   reset_skew channel: FAIL (2000 patterns, 174 failed, 1750 taps, 64 in the early group, 6 in the idle group, seed 1)
 
-On commit 4cb0086 the only tap into the tables' write logic is the D input of
-the flop that samples ``reset_n``, and the only sink of ``word_reset_n`` is
-the D input of the APB side's sampling flop:
+``reset_skew_table_data_async.patch`` restores only TABLE_DATA's asynchronous
+clear and fails the named cut write and 96 random cuts at W.
+``reset_skew_request_set.patch`` restores only the old handshake (synchronizer
+reset to 1, acknowledge following it at once) and fails the named idle
+pattern alone. ``reset_skew_table_inputs.patch`` (the broadcast and table
+inputs of commit 77378b4) now fails at W + 1, the edge of the partition's pin
+registers.
+
+On the present RTL TABLE_DATA has no reset pin, so the early group is empty
+and the named cut write sees every register late. The only tap into the
+tables' write logic is the D input of the flop that samples ``reset_n``:
 
 .. code-block:: text
 
-   reset_skew channel: PASS (2000 patterns, 0 failed, cut write landed in 1761 and not in 238, 1387 taps, 0 in the early group, seed 1)
+   reset_skew channel: PASS (2000 patterns, 0 failed, cut write landed in 772 and not in 560, to the running channel in 0 and not in 333, 1560 taps, 0 in the early group, 6 in the idle group, seed 1)
    reset_skew apb: PASS (2000 patterns, 0 failed, 974 refused, 1026 answered, 4 taps, seed 1)
    reset_skew: PASS (RTL rtl)
 
 Seeds 2 to 5 with 4,000 patterns a unit also pass on it. A run of the
-default 2,000 patterns takes 35 to 42 s, about 12 s of it synthesis.
+default 2,000 patterns takes about 43 s, about 12 s of it synthesis.
+
+Channel unit without the register block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until commit e4df1ad the channel unit was one ``channel_broadcast`` and one
+``edge_channel``, and the bench drove ``table_load``, the entry and its index
+as the register block does. Its named pattern cleared the broadcast
+``table_index`` 0.3 ns before the pin registers' edge. With that bench,
+commit 77378b4 failed 218 channel and 523 APB patterns (0xCC written into
+entry 0, and entries with data bits from two values), and commit 4cb0086
+passed. That bench never reset the registers that issue the write, so it
+passed on release 1.3.
 
 The check stops with FAIL when Yosys (or its ``read_slang``), Python, Icarus
 or a kit model is missing, when a named net is absent from a netlist or has
@@ -196,6 +241,11 @@ Not covered
   lands, and every APB access outside a reset gets its own response.
 * Only the word reset is swept, and only its assertion. ``presetn``, the
   release of either reset and scan mode are not. The vector FIFO, whose SRAM
-  pin registers the same change concerns, and the register block are not
-  simulated; the bench stands in for the word side.
+  pin registers the same change concerns, is not simulated. The expander is
+  not simulated either; the bench drives ``sent`` and the word.
+* The random idle patterns never wrote the refused entry on the old
+  handshake (0 of 333); only the named idle pattern catches it, because it
+  needs four registers to see the reset early and two late. Likewise no
+  random write to the running channel landed (0 of 333), so the case that the
+  interface allows was not seen.
 * One write is cut in each pattern, always to entry 5, and one APB access.

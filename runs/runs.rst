@@ -44,6 +44,8 @@ partition, 1.3 first    sign-off PASS   +0.100   0.000    +0.029    0         0 
 top, 1.3 first          sign-off FAIL   +0.037   0.000    +0.030    0         0     258,149    release.rst
 partition, release 1.3  sign-off PASS   +0.097   0.000    +0.029    0         0     365,099    release.rst
 top, release 1.3        sign-off PASS   +0.066   0.000    +0.024    0         0     260,089    release.rst
+partition, release 1.4  sign-off PASS   +0.132   0.000    +0.030    0         0     365,331    release.rst
+top, release 1.4        sign-off PASS   +0.091   0.000    +0.027    0         0     262,671    release.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -101,3 +103,8 @@ on its bench runs, which still held the old reset count, and the stricter
 antenna deck failed at both levels on SRAM clock pins. "Release 1.3" is the
 final run of commit 1679a85, which adds diodes at those pins (run record
 "Release 1.3").
+
+Partition and top "release 1.4" are the final run of commit 5580d8c, whose
+top RTL clears TABLE_DATA synchronously and whose word-side handshake
+clears only towards no access (run record "Release 1.4"). The partition's
+netlist is release 1.3's.

@@ -12,13 +12,48 @@ into transition, level, drive enable and 7-bit fine delay for its serializer.
 
 ![The top: four partitions (blue), three FIFO SRAMs (magenta) and the top's own cells (yellow)](runs/top_overview.png)
 
-**Status: not signed off.** Release 1.3's final run, one `make signoff`
-from a clean clone of commit 1679a85, rebuilt both levels to GDS and ended
+**Status: not signed off.** Release 1.4's final run, one `make signoff`
+from a clean clone of commit 5580d8c, rebuilt both levels to GDS and ended
 `SIGNOFF PASS edge_channel` (29 checks) and `SIGNOFF PASS baobab_tg` (30
 checks), with the power, die-area and timing goals met. One of the
-project's own checks fails on it, RC correlation (Metal1 -7.0% and 8 of
-221 endpoints beyond 225 ps), as it has in every attempt, and it stands in
-`signoff/pending`. Every other own check passes.
+project's own checks fails on it, RC correlation (Metal1 -11.2%; every
+endpoint within 225 ps this time), as it has in every attempt, and it stands
+in `signoff/pending`. Every other own check passes.
+
+## Release 1.4
+
+Release 1.4 is commit 5580d8c. Its figures come from the final run recorded
+in [the release record](runs/release.rst), one `make signoff` from a clean
+clone of that commit with `build/` empty. It mends one fault of the top's RTL
+against the interface specification:
+
+* TABLE_DATA_LO and TABLE_DATA_HI now clear synchronously, from a sampled
+  copy of the word reset, at the second `clk` edge of the reset. A word
+  reset that reached them before the edge that issued an accepted table
+  write used to send a cleared or half-cleared entry to the partition.
+* The word side's handshake registers now clear only towards no access. A
+  reset that reached the request synchronizer before the acknowledge used to
+  serve the previous access again, which could land a refused table write.
+
+The partition's netlist is release 1.3's. Power is 38.485 mW in the
+partition and 166.799 mW at the top, under the goals of 39.5 and 172.0 mW,
+and both levels meet timing (setup +0.132 and +0.091 ns, hold +0.030 and
++0.027 ns). `signoff run --release` on both levels of that build:
+`SIGNOFF PASS edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31
+passed`. Commits after 5580d8c change documents and records only. No ECO or
+metal-change script became unused: the flow's ECO rounds are stages of every
+build. Release 1.3 (commit 1679a85) and the earlier releases stay in the
+release record and buildable at their commits.
+
+Still open, with its figure in `signoff/pending`: RC correlation on the
+routed partition. Every layer but Metal1 is within 3.1% of extraction, and
+Metal1 reads 11.2% light. Across the final runs since release 1.1 the count of
+endpoints beyond 225 ps has moved with placement between 0 and 16, and the
+Metal1 figure between -11.2% and +13.6%. Release 1.4's partition has release
+1.3's netlist and flow, and read 0 endpoints where release 1.3 read 8. The
+error comes from whole units' nets reading heavy or light together, which
+one capacitance per layer cannot follow
+([RC correlation](runs/rc_correlation.rst)).
 
 ## Release 1.3
 
@@ -50,34 +85,27 @@ edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31 passed`.
 
 Releases 1.2 (commit ec56ceb), 1.1 (commit 5da16b9) and 1.0 (commit
 3a1cfc5) stay in the release record and buildable at their commits.
-
-Still open, with its figure in `signoff/pending`: RC correlation on the
-routed partition. Every layer but Metal1 is within 3.5% of extraction, and
-Metal1 reads 7.0% light. Across the final runs since release 1.1 the count of
-endpoints beyond 225 ps has moved with placement between 4 and 16, and in
-release 1.3's two final runs, whose partitions differ only by the diodes at
-the tables' clock pins, it read 4 and 8. The endpoint error comes from whole units' nets reading heavy or
-light together, which one capacitance per layer cannot follow
-([RC correlation](runs/rc_correlation.rst)).
+Release 1.3's RC correlation read Metal1 -7.0% and 8 of 221 endpoints beyond
+225 ps.
 
 ## Sizes
 
 The statement of work estimated 17,000 instances a partition and 12,000 for
-the top's own logic, 80,000 in all. The final run of release 1.3 holds
-83,767 placed standard cells and 11 SRAM macros (85,715 cells with the
+the top's own logic, 80,000 in all. The final run of release 1.4 holds
+84,143 placed standard cells and 11 SRAM macros (86,082 cells with the
 antenna diodes, fill left out). The plan's section on levels and sizes gives
 the reasons for the difference.
 
 | Level | Synthesised cells | Standard cells, final | Antenna diodes | SRAM macros |
 |---|---|---|---|---|
-| `edge_channel`, each of four | 12,909 | 18,130 | 173 | 2 |
-| `baobab_tg`, its own | 5,767 | 11,247 | 1,256 | 3 |
-| Total | 57,403 | 83,767 | 1,948 | 11 |
+| `edge_channel`, each of four | 12,909 | 18,153 | 169 | 2 |
+| `baobab_tg`, its own | 5,804 | 11,531 | 1,263 | 3 |
+| Total | 57,440 | 84,143 | 1,939 | 11 |
 
 ## Targets and results
 
-Figures come from the final run of release 1.3, one `make signoff` from a
-clean clone of commit 1679a85 ([release record](runs/release.rst)), unless
+Figures come from the final run of release 1.4, one `make signoff` from a
+clean clone of commit 5580d8c ([release record](runs/release.rst)), unless
 the run column says otherwise.
 
 | Target | Specification | Measured | Run |
@@ -89,20 +117,20 @@ the run column says otherwise.
 | Partition starting utilisation, outline | 56%, about 1.6:1 | 55.8%, 716.16 x 1,149.12 um core (1.60) | final run |
 | Die area, partition and top | at most 845,000 and 4,545,000 um2 | 844,959 and 4,545,000 um2 | sign-off `goals` |
 | Channels between partitions | at most 30 um | 29.76 um | own check, utilisation |
-| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.097 ns, hold +0.029 ns | sign-off `slack` |
-| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.066 ns, hold +0.024 ns | sign-off `slack` |
+| Setup and hold at sign-off, partition, every corner | 0 ns or better | setup +0.132 ns, hold +0.030 ns | sign-off `slack` |
+| Setup and hold at sign-off, top, every corner | 0 ns or better | setup +0.091 ns, hold +0.027 ns | sign-off `slack` |
 | Electrical limits, both levels | none over | none over, every port buffered | sign-off `electrical` |
 | Static IR drop | 1.5% a level | passes at both levels, strip under the partitions 0.003% | sign-off `ir`, [strip record](runs/port_buffer_strip_ir.rst) |
 | DRC, LVS, equivalence, both levels | clean | clean | sign-off `drc`, `lvs`, `equiv` |
-| Flat timing across the levels | 0 ns or better | setup +0.066 ns, hold +0.024 ns | [flat timing](runs/flat_timing.rst) |
+| Flat timing across the levels | 0 ns or better | setup +0.091 ns, hold +0.027 ns | [flat timing](runs/flat_timing.rst) |
 | Flow's last figure against sign-off | within 50 ps | equal at both levels | [release record](runs/release.rst) |
-| RC correlation, partition | 5% per layer, 225 ps | Metal1 -7.0%, others within 3.5%; 8 of 221 endpoints over (release 1.1: +8.2%, 4 of 211) | [RC correlation](runs/rc_correlation.rst) |
+| RC correlation, partition | 5% per layer, 225 ps | Metal1 -11.2%, others within 3.1%; 0 of 214 endpoints over (release 1.1: +8.2%, 4 of 211) | [RC correlation](runs/rc_correlation.rst) |
 | Stage margins, both levels | none that met its placement margin fails | none fails | [stage margins](runs/stage_margins.rst) |
 | Scan shift | every chain | 4 partition chains and all 20 top chains pass | [scan shift](runs/scan_shift.rst) |
 | Control outputs known after reset | every one | pass on both netlists | [four-state check](runs/xcheck.rst) |
-| Antennas, stricter deck | ratio 220 at most | no gate over the limit at either level | [antennas](runs/antenna_strict.rst) |
-| Power on the workload, partition and top | at most 39.5 and 172.0 mW, 15% under release 1.1 | 38.454 and 166.569 mW, 17.1% and 17.8% under release 1.1 (46.376 and 202.642 mW) | sign-off `power`, [release record](runs/release.rst) |
-| Placed instances | 80,000 estimate | 83,767 standard cells and 11 SRAMs | [sizes](#sizes) |
+| Antennas, stricter deck | ratio 220 at most | none at the partition; at the top 2 gates inside a FIFO macro at 203.8, under 220 | [antennas](runs/antenna_strict.rst) |
+| Power on the workload, partition and top | at most 39.5 and 172.0 mW, 15% under release 1.1 | 38.485 and 166.799 mW, 17.0% and 17.7% under release 1.1 (46.376 and 202.642 mW) | sign-off `power`, [release record](runs/release.rst) |
+| Placed instances | 80,000 estimate | 84,143 standard cells and 11 SRAMs | [sizes](#sizes) |
 
 The FIFO passes one vector a cycle only while its SRAMs are empty (bypass).
 Three single-port 256x64 macros move 192 bits a cycle, so with a backlog and
@@ -112,32 +140,32 @@ states the full rule.
 
 ### Known weaknesses
 
-* Release 1.3 carries the open item above.
+* Release 1.4 carries the open item above.
 * The four-state check does not simulate the RTL: Icarus rejects the P6
   sums' variable index into an array of sums since commit 2d7aff9, and the
   check runs on the two netlists only.
 * Sign-off times the top against the partition's Liberty views, which have
   scalar arcs. The top's implementation constraints keep 0.15 ns of extra
   hold margin at the partition boundary for that, and flat timing checks the
-  result (boundary hold +0.124 ns flat against +0.182 ns on the views at the
-  fast corner in release 1.3).
+  result (boundary hold +0.125 ns flat against +0.181 ns on the views at the
+  fast corner in release 1.4).
 * The flow's figures before its last report time the scan controls at the
   function period, since the implementation constraints leave them free for
   hold repair in both modes. Only the last report, per mode, is comparable
   with sign-off.
 * The top's own tree depth moves by a few tenths of a nanosecond between
-  releases (mean `clk` arrival at the slow corner 2.82, 3.14, 2.95 and 2.99
-  ns in releases 1.0, 1.1, 1.2 and 1.3). A rebuild of release 1.0's commit on this
+  releases (mean `clk` arrival at the slow corner 2.82, 3.14, 2.95, 2.99 and
+  3.07 ns in releases 1.0, 1.1, 1.2, 1.3 and 1.4). A rebuild of release 1.0's commit on this
   machine gave 2.82 ns again, so the partition's new views steered the
   top's placement and tree, not the tools. The integration notes give each
   release's figures.
 * The smaller clock buffers of release 1.2 bring the clock-pin slew to
-  104.8 ps in the partition and 108.4 ps at the top in release 1.3, against
+  107.9 ps in the partition and 112.2 ps at the top in release 1.4, against
   sign-off's 150 ps (48.0 and 58.9 ps in release 1.1).
 * The flow's ECO rounds stop once sign-off's extraction shows no negative
   slack, not once their 0.03 ns hold margin is met. The first final run of
-  release 1.2 ended the top's hold at +0.000055 ns. Release 1.3's final run
-  ended at +0.029 ns in the partition and +0.024 ns at the top.
+  release 1.2 ended the top's hold at +0.000055 ns. Release 1.4's final run
+  ended at +0.030 ns in the partition and +0.027 ns at the top.
 * Main's layer RC was fitted to release 1.2's final run, with Metal1 set
   to the fourth attempt's length ratio; Metal1's estimate follows each
   run's global routes, and its ratio fell in every run until only Metal1
@@ -158,12 +186,18 @@ states the full rule.
   the macros' views carry no antenna areas. Diodes placed by script beside
   those pins, and beside every SRAM clock pin, keep them clear, and only the
   stricter deck checks them.
-* The reset skew check simulates generic gate netlists of two units (a
-  channel's broadcast registers with its partition, and the APB slave) with
-  ideal delays, and models no metastability. The vector FIFO's SRAM pin
-  registers, which follow the same rule, are not simulated by it, and only
-  the assertion of the word reset is swept
+* The reset skew check simulates generic gate netlists of two units (the
+  register block with one channel's broadcast registers and partition, and
+  the APB slave) with ideal delays, and models no metastability. The vector
+  FIFO's SRAM pin registers, which follow the same rule, are not simulated
+  by it, and only the assertion of the word reset is swept. Only its named
+  pattern catches the old handshake's replay of a refused table write; none
+  of its random patterns did
   ([reset skew](runs/reset_skew.rst)).
+* The channels' run and busy registers still clear asynchronously, so a
+  word reset can let a table write that it cuts through to a channel that
+  was running, with its whole entry. The interface allows it (Resets), and
+  the reset skew check accepts it, but no random pattern produced it.
 * The top bench can't see at which edge a CTRL write that clears SSC_EN
   with RUN unchanged lands, so that case is checked only within the edges
   at which it may land. One top mutant (the partition's table-write accept
@@ -213,7 +247,8 @@ counts as signed off; the project writes no check of its own in its place.
 | `make signoff` | every level to GDS, the sign-off command on both levels, every own check and the hand-off views |
 
 `make ci` takes 8 to 15 minutes on this machine's 15 cores. `make signoff`
-from a clean checkout took 1 hour 32 minutes on four threads a stage for release 1.3,
+from a clean checkout took 1 hour 28 minutes on four threads a stage for release 1.4,
+1 hour 32 minutes for release 1.3,
 2 hours 57 minutes for release 1.2,
 and 4 hours 39 minutes for release 1.1 on a machine of the same kind on
 which release 1.0's run had taken 2 hours 6 minutes.
