@@ -84,7 +84,12 @@ reset       ``rst_n`` in mid-traffic, asserted 0.1 ns and 1.7 ns before a clk   
             after the reset use the tables written before it. Last, table
             writes at each of the first four edges after a release, each to
             its own timing set: words on those timing sets show that only
-            the fourth was written.
+            the fourth was written. Between these, two resets (0.1 ns and
+            2.3 ns before a clk edge) cut a stream in which every word
+            collides (a clock pattern on a timing set whose rising edges are
+            1.1 slot late), with at least 12 collisions checked before each;
+            ``status_collision`` must stay 0 for the clean words on timing
+            set 0 that follow.
 =========== =================================================================== ========================
 
 Every run also carries random runs, so that each one checks the arithmetic on
@@ -173,7 +178,11 @@ word_reset  ``rst_n`` alone in mid-traffic: ``vec_ready`` 0 in reset, outputs   
             the last pclk edge before ``rst_n`` rises, or at the second edge
             after it, the write must end with PSLVERR after one wait state
             and leave the register at 0. With its setup phase at the third
-            edge it must complete and land.
+            edge it must complete and land. Then a reset cuts a stream in
+            which every word of all four channels collides (as in the
+            partition's ``reset`` run), after COLLISION has read 0xF and with
+            at least five vectors still in the FIFO; COLLISION must read 0
+            after the clean run on timing set 0 that follows.
 apb_reset   ``presetn`` alone while the channels run: the channels go on,       L3, L4, Resets
             ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0 in reset,
             an access started in reset and one with its setup at the first
@@ -236,7 +245,7 @@ top ``word_rate``             1.0      at least 1 ``baobab_tg`` workload
 ============================= ======== ========== ==========================
 
 All partition runs together take under 0.2 s of simulation, and all top runs
-about 1.7 s, most of it the 65,536-word vector of ``repeat``.
+about 2.4 s, most of it the 65,536-word vector of ``repeat``.
 
 Mutants
 -------
@@ -259,6 +268,13 @@ for its word term. The top can't show the last one, because it raises
 ``table_write`` only for a write that it has accepted, so the partition can
 only write the entry that it last wrote again. The partition bench catches that
 mutant in its ``stop`` and ``reset`` runs.
+
+A lost reset outside the draw, the crossbar's P7 collision register
+(``collision_p7``) without its reset, keeps the collision of a word that a
+reset cuts while the datapath clock is gated, and raises ``status_collision``
+for one cycle when the next run starts. The collision streams cut by a reset in
+the partition's ``reset`` run and the top's ``word_reset`` run catch it (run
+record below).
 
 Readings of the specification
 -----------------------------

@@ -1358,7 +1358,68 @@ module baobab_tg_tb;
     wait_clk(60);
     stop_all();
     release_edges();
+    reset_on_collisions();
     settle();
+  endtask
+
+  // A word reset while every channel's crossbar holds a colliding word, then a run
+  // without collisions: STATUS.COLLISION must read 0 after it. On timing set 64, with
+  // rising edges 1.1 slot late and no precompensation, a clock pattern collides at
+  // positions 1, 3, ..., 15 of every word, so each cycle of the stream holds one.
+  task automatic reset_on_collisions();
+    logic [191:0] vector;
+    logic [31:0] value;
+    for (int n = 0; n < 4; n++) begin
+      table_write(n, 1'b0, 8'd64, 64'd0);
+      table_write(n, 1'b1, 8'd64, {32'd0, 16'd0, 16'd4506});
+    end
+    apb_write(ADDR_STATUS, 32'h0000_0FF0);
+    apb_write(ADDR_CTRL, 32'h0000_0000);
+    for (int v = 0; v < 40; v++) begin
+      vector = '0;
+      for (int n = 0; n < 4; n++) begin
+        vector[40*n +: 32] = random_formats(1);
+        vector[40*n + 32 +: 8] = 8'd64;
+      end
+      vector[175:160] = 16'd2;
+      push_vector(vector);
+    end
+    set_run(4'hF, 1'b0, 0);
+    wait_clk(40);
+    apb_check_read(ADDR_STATUS, value);
+    checks++;
+    if (value[11:8] !== 4'hF)
+      fail($sformatf("colliding stream before the word reset: COLLISION reads %1h", value[11:8]));
+    apb_check_read(ADDR_FIFO_LEVEL, value);
+    checks++;
+    if (value[9:0] < 10'd5)
+      fail($sformatf("colliding stream nearly sent before the word reset: FIFO_LEVEL reads %0d", value[9:0]));
+    // the reset cuts the stream with words in every stage
+    #(1.7);
+    rst_n = 1'b0;
+    model_word_reset();
+    for (int a = 0; a < 12'h030; a++)
+      mirror[a] = '0;
+    wait_clk(4);
+    rst_n = 1'b1;
+    wait_clk(20);
+    apb_read(ADDR_STATUS);
+    // clock patterns on timing set 0, whose entries are 0
+    for (int v = 0; v < 10; v++) begin
+      vector = '0;
+      for (int n = 0; n < 4; n++)
+        vector[40*n +: 32] = random_formats(1);
+      push_vector(vector);
+    end
+    set_run(4'hF, 1'b0, 0);
+    wait_clk(40);
+    set_run(4'h0, 1'b0, 0);
+    wait_clk(30);
+    apb_check_read(ADDR_STATUS, value);
+    checks++;
+    if (value[11:8] !== 4'h0)
+      fail($sformatf("run without collisions after a word reset that cut colliding words: COLLISION reads %1h",
+                     value[11:8]));
   endtask
 
   // Writes around the release of the APB side's copy of the word reset, three pclk edges

@@ -639,6 +639,45 @@ module edge_channel_tb;
     idle(20);
   endtask
 
+  // Word reset while the crossbar holds a colliding word, then words without collisions.
+  // On timing set 253, with rising edges 1.1 slot late and no precompensation, a clock
+  // pattern collides at positions 1, 3, ..., 15 of every word; timing set 0 is clean.
+  task automatic reset_on_collisions(real before_ns);
+    int seen;
+    write_entry(1'b0, 8'd253, 64'd0);
+    write_entry(1'b1, 8'd253, {32'd0, 16'd0, 16'd4506});
+    idle(4);
+    ctrl_start_offset = 5'd0;
+    ctrl_run = 1'b1;
+    ssc_offset = 16'd0;
+    seen = collision_checks;
+    for (int w = 0; w < 24; w++) begin
+      word_valid = 1'b1;
+      word_format = random_formats(1);
+      word_timing_set = 8'd253;
+      tick();
+    end
+    if (collision_checks - seen < 12)
+      fail($sformatf("colliding stream: %0d collisions checked before the reset", collision_checks - seen));
+    reset_before_edge(before_ns);
+    repeat (3) tick();
+    word_valid = 1'b0;
+    ctrl_run = 1'b0;
+    release_reset();
+    idle(6);
+    ctrl_run = 1'b1;
+    idle(2);
+    for (int w = 0; w < 12; w++) begin
+      word_valid = 1'b1;
+      word_format = random_formats(1);
+      word_timing_set = 8'd0;
+      tick();
+    end
+    word_valid = 1'b0;
+    ctrl_run = 1'b0;
+    idle(20);
+  endtask
+
   // Reset while a stopped channel still drains, with words offered while the reset is retimed
   task automatic reset_while_draining();
     ctrl_start_offset = 5'd6;
@@ -785,6 +824,8 @@ module edge_channel_tb;
         reset_in_traffic(1.7, 12);
         reset_in_traffic(0.1, 2);
         reset_while_draining();
+        reset_on_collisions(0.1);
+        reset_on_collisions(2.3);
         random_runs(1000);
         reset_table_writes();
       end
