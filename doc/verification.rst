@@ -273,8 +273,19 @@ A lost reset outside the draw, the crossbar's P7 collision register
 (``collision_p7``) without its reset, keeps the collision of a word that a
 reset cuts while the datapath clock is gated, and raises ``status_collision``
 for one cycle when the next run starts. The collision streams cut by a reset in
-the partition's ``reset`` run and the top's ``word_reset`` run catch it (run
-record below).
+the partition's ``reset`` run and the top's ``word_reset`` run catch it.
+
+Run record: a clone of commit 2f18c25 with line 60 of
+``edge_channel_crossbar.sv`` (``collision_p7 <= 1'b0;``) replaced by an empty
+statement, then ``signoff run signoff/edge_channel.toml --only design,bench``
+and ``signoff run signoff/baobab_tg.toml --only design,bench``:
+
+.. code-block:: text
+
+   FAIL  bench        7 of 8 items passed, 19 s
+           fail run/test=reset: BENCH FAIL (2 errors), after: ERROR 16590000 edge 2212: status_collision 1, expected 0
+   FAIL  bench        11 of 12 items passed, 42 s
+           fail run/test=word_reset: BENCH FAIL (2 errors), after: ERROR 50925000 clk 6790: run without collisions after a word reset that cut colliding words: COLLISION reads f
 
 Readings of the specification
 -----------------------------
