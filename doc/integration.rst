@@ -154,7 +154,8 @@ no phase relation between them. Both clocks are timed with 225 ps of setup
 and 50 ps of hold uncertainty, and all paths with 5% early and late derates.
 
 The last three columns give sign-off's mean arrival at the block's
-registers on that clock in the final run of release 1.4.
+registers on that clock in the final runs of releases 1.4 and 1.5, whose
+builds are the same.
 
 ========== ========================= ======== ======= ====== ======= ======
 Clock      Entry                     Function Shift   Slow   Typical Fast
@@ -191,8 +192,8 @@ partition column comes from a rebuild of its commit on this machine, which
 reproduced its top figures to the picosecond.
 
 ================================== ====================== ====================== ====================== ====================== ====================== ======================
-Figure (ns)                        Release 1.0            Release 1.1            Release 1.2,           Release 1.2            Release 1.3            Release 1.4
-                                   (3a1cfc5)              (5da16b9)              first run (799fd3a)    (ec56ceb)              (1679a85)              (5580d8c)
+Figure (ns)                        Release 1.0            Release 1.1            Release 1.2,           Release 1.2            Release 1.3            Releases 1.4, 1.5
+                                   (3a1cfc5)              (5da16b9)              first run (799fd3a)    (ec56ceb)              (1679a85)              (5580d8c, 2f18c25)
 ================================== ====================== ====================== ====================== ====================== ====================== ======================
 Partition views, slow / typ / fast 1.613 / 1.050 / 0.735  1.670 / 1.090 / 0.763  2.058 / 1.273 / 0.833  2.008 / 1.243 / 0.813  1.967 / 1.219 / 0.801  2.022 / 1.253 / 0.821
 Partition port skew, slow          not recorded           0.292                  0.666                  0.345                  0.094                  0.154

@@ -13,6 +13,13 @@ gate whose cumulative ratio lies more than a tenth over the kit's limit (200
 for metal and poly, 20 for vias), on any category it does not know, and on a
 report it cannot read.
 
+Release 1.5
+-----------
+
+The final run of release 1.5 (commit 2f18c25), which rebuilt release 1.4's
+layout exactly, read the same: no item at the partition and at the top the
+two gates at 203.8 of release 1.4 below, at the same places.
+
 Release 1.4
 -----------
 

@@ -46,6 +46,8 @@ partition, release 1.3  sign-off PASS   +0.097   0.000    +0.029    0         0 
 top, release 1.3        sign-off PASS   +0.066   0.000    +0.024    0         0     260,089    release.rst
 partition, release 1.4  sign-off PASS   +0.132   0.000    +0.030    0         0     365,331    release.rst
 top, release 1.4        sign-off PASS   +0.091   0.000    +0.027    0         0     262,671    release.rst
+partition, release 1.5  sign-off PASS   +0.132   0.000    +0.030    0         0     365,331    release.rst
+top, release 1.5        sign-off PASS   +0.091   0.000    +0.027    0         0     262,671    release.rst
 ======================= =============== ======== ======== ========= ========= ===== ========== =======================
 
 Route 1's DRC count is the router's; the kit's deck found one M1.e marker
@@ -107,4 +109,6 @@ final run of commit 1679a85, which adds diodes at those pins (run record
 Partition and top "release 1.4" are the final run of commit 5580d8c, whose
 top RTL clears TABLE_DATA synchronously and whose word-side handshake
 clears only towards no access (run record "Release 1.4"). The partition's
-netlist is release 1.3's.
+netlist is release 1.3's. Partition and top "release 1.5" are the final run
+of commit 2f18c25, which adds bench cases only; its build repeated release
+1.4's exactly (run record "Release 1.5").

@@ -12,13 +12,29 @@ into transition, level, drive enable and 7-bit fine delay for its serializer.
 
 ![The top: four partitions (blue), three FIFO SRAMs (magenta) and the top's own cells (yellow)](runs/top_overview.png)
 
-**Status: not signed off.** Release 1.4's final run, one `make signoff`
-from a clean clone of commit 5580d8c, rebuilt both levels to GDS and ended
-`SIGNOFF PASS edge_channel` (29 checks) and `SIGNOFF PASS baobab_tg` (30
-checks), with the power, die-area and timing goals met. One of the
+**Status: not signed off.** Release 1.5's final run, one `make signoff`
+from a clean clone of commit 2f18c25, rebuilt both levels to GDS and ended
+`SIGNOFF PASS edge_channel` (28 checks) and `SIGNOFF PASS baobab_tg` (29
+checks; the lock check had no locked limits beside the clone, and `signoff
+lock` and `signoff run --release` compared them), with the power, die-area
+and timing goals met. One of the
 project's own checks fails on it, RC correlation (Metal1 -11.2%; every
 endpoint within 225 ps this time), as it has in every attempt, and it stands
 in `signoff/pending`. Every other own check passes.
+
+## Release 1.5
+
+Release 1.5 is commit 2f18c25. It adds bench cases and changes no RTL,
+constraint or flow file: in both benches a word reset cuts a stream in which
+every word collides, and the run after it must report no collision. The
+crossbar's P7 collision register without its reset now fails both benches
+(verification plan, section Mutants). Its final run, one `make signoff` from
+a clean clone of that commit with `build/` empty, rebuilt release 1.4's
+layout exactly: the sign-off figures and the layout pictures are the same,
+so the figures below hold for both releases. `signoff run --release` on both
+levels of that build: `SIGNOFF PASS edge_channel: 30 passed` and `SIGNOFF PASS baobab_tg: 31
+passed`, the lock check passed in each. Commits after 2f18c25 change
+documents and records only ([release record](runs/release.rst)).
 
 ## Release 1.4
 
@@ -91,7 +107,7 @@ Release 1.3's RC correlation read Metal1 -7.0% and 8 of 221 endpoints beyond
 ## Sizes
 
 The statement of work estimated 17,000 instances a partition and 12,000 for
-the top's own logic, 80,000 in all. The final run of release 1.4 holds
+the top's own logic, 80,000 in all. The final runs of releases 1.4 and 1.5 hold
 84,143 placed standard cells and 11 SRAM macros (86,082 cells with the
 antenna diodes, fill left out). The plan's section on levels and sizes gives
 the reasons for the difference.
@@ -104,9 +120,10 @@ the reasons for the difference.
 
 ## Targets and results
 
-Figures come from the final run of release 1.4, one `make signoff` from a
-clean clone of commit 5580d8c ([release record](runs/release.rst)), unless
-the run column says otherwise.
+Figures come from the final run of release 1.5, one `make signoff` from a
+clean clone of commit 2f18c25 ([release record](runs/release.rst)), which
+repeated release 1.4's figures exactly, unless the run column says
+otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -140,7 +157,7 @@ states the full rule.
 
 ### Known weaknesses
 
-* Release 1.4 carries the open item above.
+* Release 1.5 carries the open item above.
 * The four-state check does not simulate the RTL: Icarus rejects the P6
   sums' variable index into an array of sums since commit 2d7aff9, and the
   check runs on the two netlists only.
@@ -247,7 +264,8 @@ counts as signed off; the project writes no check of its own in its place.
 | `make signoff` | every level to GDS, the sign-off command on both levels, every own check and the hand-off views |
 
 `make ci` takes 8 to 15 minutes on this machine's 15 cores. `make signoff`
-from a clean checkout took 1 hour 28 minutes on four threads a stage for release 1.4,
+from a clean checkout took 1 hour 49 minutes on four threads a stage for release 1.5
+(with a CI run beside it for its first 15 minutes), 1 hour 28 minutes for release 1.4,
 1 hour 32 minutes for release 1.3,
 2 hours 57 minutes for release 1.2,
 and 4 hours 39 minutes for release 1.1 on a machine of the same kind on
